@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan against
+the requirements added the cases in the second table. Each row gives the
+failing case, its severity, the fix that the plan or the specification took,
+and the test or run that covers it. Testbench runs are named by their +test
+argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With six or seven lanes, each wired to one bank port, row 2's first lag 0
+       group needs codes 6 and 7 from port 1 of banks 2 and 3, where no lane
+       sits. Scheduling around it gives a Gram phase of about 4,400 cycles and
+       about 4,690 a set.
+     - critical
+     - Every lane reaches its port of all four banks through a four-way select.
+       A group of consecutive columns holds at most two codes of a bank, so
+       the Gram phase is about 3,110 cycles at seven lanes and 3,300 at six.
+     - workload, and the lane-count runs at LANES = 6 and 7
+   * - 2
+     - Set N is in its Gram phase when set N+1's first tap arrives, and the host
+       commits a new code count for set N+2. With one pending and one active
+       configuration, either set N loses rows or set N+1 is built with the
+       wrong codes.
+     - critical
+     - Each set copies the committed configuration at its first tap. Its code
+       count and output shift travel with it to the output buffer and to
+       rd_set_codes.
+     - commit_phases
+   * - 3
+     - A response of Q = -512, conjugated on a 20-bit bus, wraps to -512, and a
+       stored Q of -32768 mirrored to the lower triangle reads -32768.
+     - critical
+     - The builder saturates to -511..511 and the row writer to
+       -32767..32767. The broadcast carries b[r] as stored and the lane puts
+       the conjugate into the signs of its products.
+     - full_scale
+   * - 4
+     - With only h[15] = 1 and code 0 all +1, G(0,0) must be 16, but the main
+       accumulator holds 1 and the edge accumulator 15, and nothing added them.
+     - major
+     - The row writer adds main and edge outside the accumulator loop.
+     - late_tap
+   * - 5
+     - Mirroring was stated for every block, but lag 1 is not Hermitian: with
+       code 0 all +1 and code 1 = -1 then fifteen +1, L1(0,1) = 13 and
+       L1(1,0) = 15.
+     - minor
+     - Only the lag 0 and edge blocks are mirrored. Lag 1 is stored whole.
+     - all_entries
+   * - 6
+     - After a core reset the downstream keeps reading pair 0 while the row
+       writer refills it, and a late release toggles the pointer with no set
+       held.
+     - major
+     - A held-set flag, cleared by reset. With no set held, rd_en makes no
+       access and returns 0, and rd_release is ignored. A fall of
+       rd_set_ready without a release is an abort.
+     - core_reset, release
+   * - 7
+     - The core raises its acknowledge, the bridge's first synchronizer stage
+       captures it, and rst_core_n asserts. The bridge then completes a read
+       with cleared data while the core is in reset.
+     - major
+     - The read data is held in a register with no reset, and a core-in-reset
+       flag on clk_cfg blocks completion during a core reset. The second review
+       changed how the flag is built (case 3 below).
+     - core_reset_cfg
+   * - 8
+     - The locked read-port and estimate budgets bind first, so an I/O revision
+       constraint file left at 5.5 ns would pass the sign-off constraint check
+       while missing its own 6.1 ns.
+     - major
+     - The I/O revision's constraints state 6.1 ns and 6.7 ns, and a short own
+       check fails unless they state at least those budgets.
+     - own check of the I/O revision's constraints (with the I/O revision)
+   * - 9
+     - Clock insertion from the southwest pin to the northeast read port, about
+       4.1 mm of wire at the slow corner: repeaters every 0.5 mm give about
+       4.4 ns, every 1 mm about 3.4 ns, and a clock gate in series adds 0.5 ns.
+     - major
+     - A placed trunk of strong buffers about 1 mm apart, at most two stages
+       below it, clock gates as leaf drivers. Insertion is estimated on the
+       floorplan before the outline is frozen.
+     - trunk estimate on the placed floorplan, then the clock tree run
+   * - 10
+     - The north row flush with the die edge leaves the output macros' port 1
+       pins on their top edges under a full-height met4 obstruction, so their
+       tie-offs cannot be routed.
+     - minor
+     - The die is the core plus 10 um on every side.
+     - routed layout with no open, and LVS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With est_valid and est_ready both registered at the pin, set B's first
+       tap can transfer one cycle after set A's last, before A is built, and
+       overwrite A's codes.
+     - critical
+     - est_ready is computed from the taps stored, the tap seen in the input
+       register and the transfer that may happen at the current edge. Near
+       the end of a set the last taps are taken one at a time, and no tap is
+       taken while the slot is full.
+     - commit_phases
+   * - 2
+     - rd_set_ready after a release was undefined. If it stays high while the
+       other buffer is full, an engine waiting for a new rise hangs.
+     - major
+     - rd_set_ready falls at the edge after the release is sampled and stays
+       low for at least one cycle before the next set is published. Reads in
+       between return 0.
+     - release
+   * - 3
+     - An asynchronous core-in-reset flag, cleared or set just before a
+       clk_cfg edge, can make the request flop see a completion while the
+       cfg_ack flop does not, and the request is lost.
+     - major
+     - The flag is a two-flop synchronizer of rst_core_n on clk_cfg with no
+       asynchronous effect on clk_cfg logic. One registered completion drives
+       cfg_ack, the request release and the read-data capture, so a
+       completion already registered finishes.
+     - core_reset_cfg, and the crossing check for the synchronizer structure
+   * - 4
+     - A core reset after ten taps leaves the source sending the other 22, which
+       a tap counter joins to the next set and every later set is shifted.
+       est_last had no function.
+     - major
+     - est_last on any tap but the 32nd discards the partial set. A 32nd tap
+       without est_last discards the set and every tap through the next
+       est_last.
+     - est_last, core_reset
+   * - 5
+     - A clk_cfg reset just before the core samples a write changes the held
+       address and data under it, so the core writes mixed data or another
+       register.
+     - major
+     - The bridge's held write enable, address and data have no reset and load
+       only while no request is open and the core has dropped the last one.
+       A write is carried out completely or not at all.
+     - cfg_reset
+   * - 6
+     - After a core reset the first tap copies a configuration that software
+       has not yet written, and a code count of 0 had no defined outcome.
+     - major
+     - est_ready stays low after a core reset until a configuration with a
+       code count of 1 to 16 is committed. A commit with any other count is
+       ignored and reported in STATUS.
+     - core_reset, est_last
