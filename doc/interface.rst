@@ -357,8 +357,10 @@ back. rd_set_ready and rd_set_codes fall at edge T+1, so the downstream samples
 rd_set_ready low at edge T+2 at the earliest. rd_set_ready is then low for at
 least one cycle, even when the other output buffer already holds the next set,
 and rises again at edge T+2 at the earliest. A read sampled at edge T is still
-carried out on the released set. Reads sampled from edge T+1 until the next
-rise return 0. rd_release with no set held is ignored.
+carried out on the released set. Reads sampled from edge T+1 up to, but not
+including, the edge at which rd_set_ready rises again return 0. A read or
+release sampled at that edge already acts on the new set. rd_release with no
+set held is ignored.
 
 The downstream treats a fall of rd_set_ready that it did not ask for with a
 release as an abort. That happens only on a core reset.
@@ -396,9 +398,10 @@ Reset of clk_core alone (rst_core_n low, clk_cfg running):
   all cleared or forgotten. Any set in progress and the set being read are
   lost, and the downstream sees rd_set_ready fall without a release.
 - The register port sees the core reset through a two-flop synchronizer on
-  clk_cfg (the core-in-reset flag). From the second clk_cfg edge after
-  rst_core_n falls until two clk_cfg edges after it rises, no request
-  completes and cfg_ack does not rise.
+  clk_cfg (the core-in-reset flag). A completion can still register at the
+  first two clk_cfg edges after rst_core_n falls. From the third edge after
+  the fall up to and including the second edge after rst_core_n rises, no
+  request completes and cfg_ack does not rise.
 - A register request that is open when the core is reset completes after the
   reset ends, and is carried out then. A request that the core had carried out
   just before the reset either completes within those first two clk_cfg edges,

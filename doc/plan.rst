@@ -209,8 +209,12 @@ Read port
 ---------
 
 The read port owns the two output buffer pairs (u_lag0_bufP and u_lag1_bufP).
-Each pair is empty, being filled, or full with a code count. The writer fills
-the pairs in turn and the read port publishes them in the same order. Port 0
+Each pair is either full, with a code count, or not. The writer fills the
+pairs in turn and the read port publishes them in the same order. The
+writer's pair changes only when a set is done, and pair_free is high while
+that pair is not full, including while it is being filled. The sequencer
+checks pair_free only between a set's end and the start of the next Gram
+phase. Port 0
 of each output macro is shared by the writer and the read port through a
 select, and the pair being filled is never the pair being read. Port 1 of the
 output macros is tied off.
