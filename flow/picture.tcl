@@ -1,0 +1,9 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) { read_lef $lef }
+read_def $::env(DEF)
+
+set image [file join $::env(IMAGE_DIR) [[ord::get_db_block] getName]]
+save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $image.png
+save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${image}_congestion.png
