@@ -290,7 +290,7 @@ are carried out one at a time, in order.
      - the last commit was ignored because its code count was 0 or above 16
    * - 2
      - busy
-     - a set is being built, in its Gram phase, or being written to an output buffer
+     - a set is being built, waits in the response banks for an output buffer, is in its Gram phase, or is being written to an output buffer
    * - 3
      - set_held
      - equal to rd_set_ready
@@ -376,11 +376,11 @@ to two in the output buffers. With LANES MAC lanes and K codes, a set takes
    build  = 62 * ceil(K / 4)
    gram   = 62 * sum over r = 0..K-1 of ceil((K - r) / LANES)  +  30 * K * ceil(K / LANES)
 
-cycles, plus a fixed overhead of some tens of cycles for pipeline fill,
-drain and the handover between phases. The next set's taps are taken during the
-Gram phase, so with prompt release sets follow each other every build + gram +
-overhead cycles: about 2,740 at K = 16 and LANES = 8, 3,140 at LANES = 7 and
-3,330 at LANES = 6. The limit is 4,600 cycles a set.
+cycles, plus a fixed overhead of 8 cycles in steady state for the handover
+between phases. The next set's taps are taken during the Gram phase, so with
+prompt release sets follow each other every build + gram + 8 cycles: 2,704 at
+K = 16 and LANES = 8, 3,370 at LANES = 7 and 3,556 at LANES = 6. The limit is
+4,600 cycles a set.
 
 Resets
 ------

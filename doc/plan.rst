@@ -90,9 +90,10 @@ Set flow
    ceil(K/4) x 62 cycles. The sequencer copies the code count and output shift
    for the Gram phase and releases the slot at the end of the build, so the
    next set's taps load during this set's Gram phase.
-3. Gram. The sequencer waits until the output buffer pair to be filled is
-   empty, then issues the row and group schedule below. Lane results go to the
-   row writer at the end of each group.
+3. Gram. The sequencer waits until the row writer has signalled the previous
+   set done, because pair_free points at the next pair only from then on, and
+   until that pair is empty. It then issues the row and group schedule below.
+   Lane results go to the row writer at the end of each group.
 4. Drain and publish. After the last group the row writer finishes its
    writes and signals the set done, with its code count, to the read port,
    which publishes it when no earlier set is held.
@@ -168,7 +169,7 @@ Edge R is the clock edge at which a bank captures a read address.
    * - R+5
      - product register, real and imaginary
      -
-     -
+     - each lane registers its own copy of the valid, first, edge and last tags
    * - R+6
      - accumulate
      -
@@ -179,7 +180,10 @@ Edge R is the clock edge at which a bank captures a read address.
      - row writer told the group's row, lag, c0 and code count
 
 A response read thus reaches its accumulator six cycles after the macro
-captures the address. The lane product is conj(x) y with x the broadcast and y
+captures the address. The sequencer delivers the tags at R+4 and every lane
+keeps its own copy, so the controls of the accumulator loop stay inside the
+lane. The group's row, lag and c0 are held from its last read and given to the
+row writer with a pulse at R+7. The lane product is conj(x) y with x the broadcast and y
 the lane operand, so re = xI yI + xQ yQ and im = xI yQ - xQ yI. The
 conjugate lives in these signs and is never formed on a bus.
 
@@ -193,8 +197,8 @@ Row writer
 ----------
 
 For each finished group, the row writer walks the lanes j = 0 .. LANES-1. For
-a column c = c0 + j with c < K (and c >= r for lag 0) it writes, to the pair
-being filled:
+a column c = c0 + j with c < K it writes, to the pair being filled (a lag 0
+group starts at c0 = r, so c >= r holds for every column):
 
 - lag 0: word 16r + c of the lag 0 buffer = rnd(main + edge), and word
   256 + 16r + c of the same buffer = rnd(edge),
@@ -258,6 +262,7 @@ Only these signals cross between the clocks:
   effect on clk_cfg logic, so a completion that is already registered finishes.
 
 Clock gates (smg_clock_gate, a latch-based kit gate with a test enable tied to
-scan_en) gate the wide registers that load rarely: the tap store and the
-configuration copies, the pending and committed codes, the broadcast store and
-the lane result registers.
+scan_en) gate the wide registers that load rarely: the tap store (one gate a
+tap) and the configuration copy, the pending codes (one gate a code) and the
+committed configuration, the broadcast store (one gate an entry), the response
+builder's datapath while no sample is in it, and the lane result registers.

@@ -1,0 +1,3 @@
+`ifndef SMG_LANES
+`define SMG_LANES 8
+`endif
