@@ -345,7 +345,9 @@ Read address:
      - none
      - 0
 
-An entry with r >= K or c >= K reads 0, so does block 3.
+A mirrored entry (r > c in blocks 0 and 2) is the stored word of (c, r) with
+Q negated, so the negation follows the rounding. An entry with r >= K or
+c >= K reads 0, so does block 3.
 
 Read timing: rd_en and rd_addr are sampled at edge T, and rd_data carries the
 entry from edge T+3, so the downstream samples it at edge T+4, four cycles
