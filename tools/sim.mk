@@ -1,0 +1,124 @@
+# SIMULATION
+# bench runs every bench run in Poppy, bench-verilator the same in Verilator,
+# bench-lanes the workload at LANES = 6 and 7, and xcheck the four-state reset check.
+
+SIM_BUILD ?= build/tb
+SIM_JOBS ?= 3
+SIM_PDK ?= $(if $(PDK_ROOT),$(PDK_ROOT),/opt/pdk)
+SIM_KIT := $(SIM_PDK)/sky130A/libs.ref
+SIM_KIT_MODELS := $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+    $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(SIM_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+    $(SIM_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+SIM_RTL_LIST ?= rtl/files.f
+SIM_RTL_FILES ?= $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(SIM_RTL_LIST) 2>/dev/null)
+SIM_INC ?= rtl
+SIM_BENCH_FILES ?= model/smg_model.sv tb/smg_tb.sv
+SIM_BENCH_TOP ?= smg_tb
+SIM_TIMESCALE ?= 1ns/1ps
+SIM_SOURCES = $(SIM_KIT_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH_FILES)
+SIM_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_RUN_LIST := $(SIM_BUILD)/runs.txt
+SIM_LANES ?= 6 7
+SIM_CYCLE_LIMIT ?= 4600
+
+# The SRAM models print every access.
+SIM_QUIET := ^ *[0-9]+ (Reading|Writing)
+
+POPPY := poppy
+POPPY_SIM = $(POPPY) sim --timescale $(SIM_TIMESCALE) --threads 1 -I$(SIM_INC) $(SIM_KIT_DEFINES)
+VERILATOR := verilator
+VERILATOR_BUILD = $(VERILATOR) --binary --timing -Wno-fatal --timescale $(SIM_TIMESCALE) -j $(SIM_JOBS) --threads 1 \
+    -I$(SIM_INC) $(SIM_KIT_DEFINES)
+# Without the raised limit a Verilator run stops at its first $error, before the bench prints its verdict.
+VERILATOR_RUN_ARGS := +verilator+error+limit+100
+
+.PHONY: bench bench-verilator bench-lanes xcheck
+
+# RUN LIST
+$(SIM_RUN_LIST): design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+# sim_judge LOG STATUS: the last line of the bench's own output decides, and any error fails.
+# Lines starting with "- " are Verilator's closing report, lines starting with "poppy:" are Poppy's summary.
+define sim_judge
+last=$$(grep -v -E -e '^- ' -e '^poppy:' $(1) | tail -n 1); \
+if [ "$(2)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '^(%Error|ERROR)|BENCH FAIL|Assertion failed' $(1); then \
+    verdict=PASS; passed=$$((passed + 1)); \
+else \
+    verdict=FAIL; failed=$$((failed + 1)); \
+fi
+endef
+
+# sim_runs FOLDER COMMAND: COMMAND gets the run's plusargs appended, followed by the clock period.
+define sim_runs
+passed=0; failed=0; total_start=$$(date +%s.%N); \
+while read -r args; do \
+    [ -n "$$args" ] || continue; \
+    name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+    log=$(1)/$$name.log; \
+    start=$$(date +%s.%N); \
+    $(2) $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$log.raw 2>&1; status=$$?; \
+    end=$$(date +%s.%N); \
+    grep -v -E '$(SIM_QUIET)' $$log.raw > $$log; rm -f $$log.raw; \
+    $(call sim_judge,$$log,$$status); \
+    printf '%s %-24s %6.1f s  %s\n' "$$verdict" "$$name" "$$(echo "$$end - $$start" | bc)" "$$(grep -h '^FIGURE' $$log)"; \
+done < $(SIM_RUN_LIST); \
+printf 'all runs %.1f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+# POPPY
+bench: $(SIM_RUN_LIST)
+	@mkdir -p $(SIM_BUILD)/poppy
+	@$(call sim_runs,$(SIM_BUILD)/poppy,$(POPPY_SIM) $(SIM_SOURCES) --top $(SIM_BENCH_TOP))
+
+# VERILATOR
+$(SIM_BUILD)/verilator/$(SIM_BENCH_TOP): $(SIM_RTL_FILES) $(SIM_BENCH_FILES) $(SIM_RTL_LIST)
+	@mkdir -p $(@D)
+	$(VERILATOR_BUILD) -Mdir $(@D) --top-module $(SIM_BENCH_TOP) -o $(SIM_BENCH_TOP) $(SIM_SOURCES) > $(@D)/build.log 2>&1 \
+	    || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-verilator: $(SIM_RUN_LIST) $(SIM_BUILD)/verilator/$(SIM_BENCH_TOP)
+	@mkdir -p $(SIM_BUILD)/verilator/logs
+	@$(call sim_runs,$(SIM_BUILD)/verilator/logs,$(SIM_BUILD)/verilator/$(SIM_BENCH_TOP) $(VERILATOR_RUN_ARGS))
+
+# LANES
+# The workload at each lane count, built through the macro that rtl/smg_defines.svh reads.
+bench-lanes:
+	@mkdir -p $(SIM_BUILD)/lanes
+	@failed=0; \
+	for lanes in $(SIM_LANES); do \
+	    log=$(SIM_BUILD)/lanes/lanes$$lanes.log; \
+	    $(POPPY_SIM) -DSMG_LANES=$$lanes $(SIM_SOURCES) --top $(SIM_BENCH_TOP) +test=workload +period_ns=$(SIM_PERIOD) \
+	        < /dev/null 2>&1 | grep -v -E '$(SIM_QUIET)' > $$log; \
+	    figure=$$(sed -n -e 's/^FIGURE cycles_per_set \([0-9][0-9]*\)$$/\1/p' $$log); \
+	    last=$$(grep -v -E -e '^- ' -e '^poppy:' $$log | tail -n 1); \
+	    if [ -z "$$figure" ]; then \
+	        echo "LANES=$$lanes: no FIGURE line ($$last)"; failed=1; \
+	    else \
+	        echo "LANES=$$lanes: FIGURE cycles_per_set $$figure ($$last)"; \
+	        [ "$$figure" -le $(SIM_CYCLE_LIMIT) ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# RESET X CHECK
+# The design must pass and the case without a reset on an output register must fail.
+SIM_XCHECK_TB := tests/smg_xcheck_tb.sv
+SIM_XCHECK_BAD := tests/cases/xcheck_unreset_output.sv
+
+xcheck:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	@$(POPPY_SIM) $(SIM_KIT_MODELS) $(SIM_RTL_FILES) $(SIM_XCHECK_TB) --top smg_xcheck_tb \
+	    < /dev/null > $(SIM_BUILD)/xcheck/design.log 2>&1; status=$$?; \
+	last=$$(grep -v -E -e '^poppy:' -e '$(SIM_QUIET)' $(SIM_BUILD)/xcheck/design.log | tail -n 1); \
+	echo "design: $$last (exit $$status)"; \
+	$(POPPY_SIM) $(SIM_XCHECK_BAD) $(SIM_XCHECK_TB) --top smg_xcheck_tb \
+	    < /dev/null > $(SIM_BUILD)/xcheck/bad_case.log 2>&1; \
+	bad_last=$$(grep -v -E '^poppy:' $(SIM_BUILD)/xcheck/bad_case.log | tail -n 1); \
+	echo "case without output reset: $$bad_last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "XCHECK PASS" ] && [ "$$bad_last" = "XCHECK FAIL" ]
