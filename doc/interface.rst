@@ -147,6 +147,8 @@ with no logic between pin and flop. The scan ports are the exception.
 
 In functional operation scan_en and test_mode are held low. The scan chains are
 stitched in the layout. In the RTL scan_out is tied low and scan_in is not read.
+In the layout scan_out shows the last flop of each chain, so its value in
+functional operation carries no meaning.
 
 Computation
 -----------

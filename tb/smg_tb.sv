@@ -604,7 +604,8 @@ module smg_tb;
     obs_rd_data   = rd_data;
     if (!checks_armed)
       return;
-    `CHECK(scan_out === 8'h00, ("scan_out %h at edge %0d", scan_out, slot))
+    // scan_out is not checked: the layout stitches the chains onto it, so in
+    // functional mode it shows the last flop of each chain.
     if (rst_core_n !== 1'b1)
       `CHECK(obs_est_ready === 1'b0 && obs_set_ready === 1'b0 && obs_set_codes === 5'd0 && obs_rd_data === 32'h0,
              ("core outputs not low in core reset at edge %0d", slot))
