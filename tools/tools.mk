@@ -17,6 +17,8 @@ PNR := laypnr
 PNR_VERSION = $(shell $(PNR) --version 2>/dev/null | head -n 1)
 # run_pnr SCRIPT LOG
 run_pnr = $(PNR) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null
+# Settings of the router's own, which each stage from placement on sources.
+PNR_SETUP := tools/pnr_setup.tcl
 
 # EQUIVALENCE
 EQUIV := eqcheck
@@ -31,4 +33,4 @@ OPENROAD := openroad
 # run_openroad SCRIPT LOG
 run_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
-export THREADS
+export THREADS PNR_SETUP

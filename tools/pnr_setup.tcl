@@ -1,0 +1,7 @@
+# Settings of the router's own, sourced by every stage from placement on.
+
+# Repair would also buffer nets against crosstalk, which no limit asks for.
+set_signoff_parts -noise_cures 0
+
+# The tree builder spends skew on timing unless a limit bounds it.
+set cts_options {-max_skew 0.3}
