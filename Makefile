@@ -8,12 +8,22 @@ RTL_LIST ?= rtl/files.f
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The kit's cell LEF also gives the antenna diode's diffusion as gate area, which the router then counts as load that
+# lowers a net's antenna ratio, while sign-off does not. The flow reads a copy without it.
+KIT_CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_LEF := $(BUILD)/flow/lef/sky130_fd_sc_hd.lef
 LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/lef/$(macro).lef)
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sky130_sram_macros/gds/$(macro).gds)
+# The SRAM LEFs give their input pins no antenna gate area, so the router would not protect them. The flow reads a copy
+# in which each input pin has the area of a small gate.
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/flow/lef/$(macro).lef)
 # The SRAM views' 0.04 ns slew limit on address and mask pins, which no cell meets, becomes the views' own 0.5 ns default
 # in a copy that the flow reads.
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/flow/lib/$(macro)_TT_1p8V_25C.lib)
@@ -32,17 +42,25 @@ FLOORPLAN_DIR := $(BUILD)/flow/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
 PLACE_DIR := $(BUILD)/flow/place
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
+CTS_DIR := $(BUILD)/flow/cts
+CTS_DB := $(CTS_DIR)/$(TOP).odb
+ROUTE_DIR := $(BUILD)/flow/route
+ROUTE_DB := $(ROUTE_DIR)/$(TOP).odb
+FINAL_DIR := $(BUILD)/flow/final
+FINAL_DB := $(FINAL_DIR)/$(TOP).odb
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 STAMPS := $(BUILD)/flow/stamps
 
-export TOP RTL_LIST TECH_LEF CELL_LEF LIB_SLOW PLATFORM_DIR SYNTH_DIR NETLIST FLOORPLAN_DB
+export TOP RTL_LIST TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_RULES_MAX PLATFORM_DIR SYNTH_DIR NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB
 export SRAM_LEFS := $(SRAM_LEFS)
 export SRAM_LIBS := $(SRAM_LIBS)
 export SDC_FUNC
 
-.PHONY: all synth floorplan place picture check-floorplan bad-inputs equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds picture route-picture check-floorplan clock-report bad-inputs equiv \
+    clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place picture check-floorplan
+all: place picture check-floorplan gds route-picture clock-report
 
 # A stage is redone when the content of its inputs changes: each stamp holds a hash of them and of the tool's version,
 # and is rewritten only when that hash changes. Inputs that other rules make come up to date before they are hashed.
@@ -58,8 +76,16 @@ $(BUILD)/flow/lib/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C
 	@mkdir -p $(@D)
 	sed -e 's/^\( *max_transition *: *\)0\.04 *;/\10.5 ;/' $< > $@
 
+$(CELL_LEF): $(KIT_CELL_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO /{macro = $$2} !(macro == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/)' $< > $@
+
+$(BUILD)/flow/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(SYNTH_VERSION) $(TOP),$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS),$(SRAM_LIBS)))
+$(eval $(call content_stamp,synth,$(SYNTH_VERSION) $(TOP),$(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS) $(CELL_LEF) $(SRAM_LEFS),$(SRAM_LIBS) $(CELL_LEF) $(SRAM_LEFS)))
 
 synth: $(NETLIST)
 
@@ -70,7 +96,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@grep -E '^ *[0-9]+ +[0-9.]+ +cells$$' $(SYNTH_DIR)/cells.txt | head -n 1 | awk '{print "synth: " $$1 " cells, " $$2 " um2"}'
 
 # FLOORPLAN
-$(eval $(call content_stamp,floorplan,$(PNR_VERSION),$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SRAM_LIBS),$(NETLIST)))
+$(eval $(call content_stamp,floorplan,$(PNR_VERSION),$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SRAM_LIBS) $(CELL_LEF) $(SRAM_LEFS),$(NETLIST) $(CELL_LEF) $(SRAM_LEFS)))
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -80,7 +106,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	    || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 
 # PLACEMENT
-$(eval $(call content_stamp,place,$(PNR_VERSION),$(FLOORPLAN_DB) flow/place.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC_FILES) $(SRAM_LIBS),$(FLOORPLAN_DB)))
+$(eval $(call content_stamp,place,$(PNR_VERSION),$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(FLOW_COMMON) $(PNR_SETUP) $(SDC_FILES) $(SRAM_LIBS),$(FLOORPLAN_DB)))
 
 place: $(PLACE_DB)
 
@@ -90,11 +116,68 @@ $(PLACE_DB): $(STAMPS)/place.sha
 	    || { grep -E 'FAIL|ERROR' $(PLACE_DIR)/place.log; exit 1; }
 	@cat $(PLACE_DIR)/reports/summary.txt
 
-# PICTURE
+# CLOCK TREE
+STAGE_COMMON := flow/corners.tcl flow/constraints.tcl $(FLOW_COMMON) $(PNR_SETUP) $(SDC_FILES) $(SRAM_LIBS)
+$(eval $(call content_stamp,cts,$(PNR_VERSION),$(PLACE_DB) flow/cts.tcl $(STAGE_COMMON),$(PLACE_DB)))
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	@rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) $(call run_pnr,flow/cts.tcl,$(CTS_DIR)/cts.log) \
+	    || { grep -E 'FAIL|ERROR' $(CTS_DIR)/cts.log; exit 1; }
+	@cat $(CTS_DIR)/reports/summary.txt
+
+# ROUTING
+$(eval $(call content_stamp,route,$(PNR_VERSION),$(CTS_DB) flow/route.tcl $(STAGE_COMMON),$(CTS_DB)))
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	@rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) $(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log) \
+	    || { grep -E 'FAIL|ERROR' $(ROUTE_DIR)/route.log; exit 1; }
+	@cat $(ROUTE_DIR)/reports/summary.txt
+
+# FINISH
+$(eval $(call content_stamp,final,$(PNR_VERSION),$(ROUTE_DB) flow/finish.tcl $(STAGE_COMMON),$(ROUTE_DB)))
+
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(STAMPS)/final.sha
+	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	STAGE_DIR=$(FINAL_DIR) $(call run_pnr,flow/finish.tcl,$(FINAL_DIR)/finish.log) \
+	    || { grep -E 'FAIL|ERROR' $(FINAL_DIR)/finish.log; exit 1; }
+	@cat $(FINAL_DIR)/reports/summary.txt
+
+# GDS
+# The cells' and SRAMs' layouts are merged under the final DEF, and pin shapes are copied to the drawing datatype.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -3 $(FINAL_DIR)/gds.log
+
+# PICTURES
 picture: $(PLACE_DIR)/$(TOP).png
+route-picture: $(FINAL_DIR)/$(TOP).png
 
 $(PLACE_DIR)/$(TOP).png: $(PLACE_DB) flow/picture.tcl
 	DEF=$(PLACE_DIR)/$(TOP).def IMAGE_DIR=$(PLACE_DIR) $(call run_openroad,flow/picture.tcl,$(PLACE_DIR)/picture.log)
+
+$(FINAL_DIR)/$(TOP).png: $(FINAL_DB) flow/picture.tcl
+	DEF=$(FINAL_DIR)/$(TOP).def IMAGE_DIR=$(FINAL_DIR) $(call run_openroad,flow/picture.tcl,$(FINAL_DIR)/picture.log)
+
+# CLOCK REPORT
+# Insertion delay and skew of each clock at the slow corner, on the latest layout that asks for it.
+CLOCK_DIR ?= $(FINAL_DIR)
+
+clock-report: $(CLOCK_DIR)/$(TOP).odb
+	DEF=$(CLOCK_DIR)/$(TOP).def REPORT=$(CLOCK_DIR)/clock_arrivals.txt \
+	    $(call run_openroad,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_report.log) || { grep -E '^clock_report' $(CLOCK_DIR)/clock_report.log; exit 1; }
+	@grep -E '^clock_report' $(CLOCK_DIR)/clock_report.log
 
 # FLOORPLAN CHECK
 check-floorplan: $(PLACE_DB)
@@ -116,7 +199,7 @@ endef
 place_case = STAGE_DIR=$(CASES_DIR)/$(1) $(2) $(call run_pnr,flow/place.tcl,$(CASES_DIR)/$(1)/place.log)
 edit_case = FLOORPLAN_DB=$(FLOORPLAN_DB) CASE_DB=$(CASES_DIR)/$(1)/floorplan.odb $(call run_pnr,tests/cases/$(1).tcl,$(CASES_DIR)/$(1)/edit.log)
 
-bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB)
+bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	@rm -rf $(CASES_DIR)
 	$(call expect_failure,unconstrained_endpoint,$(call place_case,unconstrained_endpoint,SDC_FUNC=tests/cases/unconstrained_endpoint.sdc),FAIL unconstrained endpoints)
 	$(call expect_failure,unmatched_constraint,$(call place_case,unmatched_constraint,SDC_FUNC=tests/cases/unmatched_constraint.sdc),matches nothing)
@@ -127,6 +210,8 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB)
 	$(call expect_failure,open_supply,$(call place_case,open_supply,FLOORPLAN_DB=$(CASES_DIR)/open_supply/floorplan.odb),FAIL supply pin)
 	$(call expect_failure,floorplan_settings,DEF=$(PLACE_DIR)/$(TOP).def CHECK_SETTINGS=tests/cases/floorplan_settings.tcl \
 	    $(call run_openroad,scripts/check_floorplan.tcl,$(CASES_DIR)/floorplan_settings/check.log),FAIL bank_row)
+	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
+	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level below.
@@ -146,7 +231,7 @@ equiv: $(EQUIV_NETLIST)
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_DIR)/equiv.log); status=$$?; tail -5 $(EQUIV_DIR)/equiv.log; exit $$status
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(BUILD)/flow/floorplan $(BUILD)/flow/place $(STAMPS) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow/floorplan $(BUILD)/flow/place $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/equiv
 
 # BENCH
 # Simulation targets come from their own include.

@@ -7,3 +7,13 @@ set image [file join $::env(IMAGE_DIR) [[ord::get_db_block] getName]]
 save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $image.png
 save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${image}_congestion.png
+
+# A routed layout also gets a picture of its clock nets alone.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+        -display_option {{Nets/Signal} false} ${image}_clock.png
+}

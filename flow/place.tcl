@@ -4,6 +4,7 @@ source flow/settings.tcl
 read_db $::env(FLOORPLAN_DB)
 source flow/libraries.tcl
 source flow/constraints.tcl
+source $::env(PNR_SETUP)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -63,8 +64,13 @@ if {[llength $failures]} {
 }
 
 # GLOBAL PLACEMENT
+# A tie cell abutting some cells breaks the poly spacing rule (npc.2), so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -82,3 +82,72 @@ set supply_layers {met1 met4 met5}
 
 # PLACEMENT
 set place_density 0.55
+
+# SCAN
+# Chains of each clock domain, numbered as their pins.
+set scan_domains {
+    clk_core {0 1 2 3 4 5 6}
+    clk_cfg {7}
+}
+set scan_port_buffer sky130_fd_sc_hd__buf_2
+
+# CLOCK TREE
+# The clk_core trunk runs from the pin along the south band and up the middle bank channel to four hub buffers, with a
+# fifth hub for the west block. Each hub drives the spoke buffers of its regions of registers. Below a spoke are two
+# stages: taps, and the leaf drivers, which are leaf buffers, clock gates and a buffer beside each SRAM clock pin. Every
+# sink is thus five cells from the pin. At the slow corner a strong buffer takes about 0.5 ns whatever its load, against
+# 70 ps for 2 mm of met3 and met4, so the first segment runs 2 mm unbuffered.
+# Buffer, driver, and the centre in um from the die's lower left corner.
+set clock_trunk {
+    root      clk_core   14.0   24.0
+    hub_w     root      760.0  380.0
+    hub_s     root     1381.0  650.0
+    hub_m     root     1381.0  690.0
+    hub_c     root     1381.0  720.0
+    hub_e     root     1381.0  750.0
+    spoke_w1  hub_w     150.0  240.0
+    spoke_w2  hub_w     150.0  480.0
+    spoke_s1  hub_s     800.0  230.0
+    spoke_s2  hub_s    1120.0  220.0
+    spoke_m1  hub_m     850.0 1100.0
+    spoke_m2  hub_m    1250.0 1080.0
+    spoke_m3  hub_m    1450.0 1030.0
+    spoke_m4  hub_c    1620.0 1020.0
+    spoke_m5  hub_c    1830.0 1080.0
+    spoke_ne  hub_e    2450.0 1150.0
+}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# Lightly loaded spokes ran ahead of the others on extracted wires, so they take weaker buffers: the read port's spoke
+# (three taps, 0.5 ns ahead), the nearer spoke of the west block (0.3 ns) and the east end of the middle band (0.25 ns).
+set trunk_cells {spoke_ne sky130_fd_sc_hd__clkbuf_4 spoke_w1 sky130_fd_sc_hd__clkbuf_8 spoke_m5 sky130_fd_sc_hd__clkbuf_8}
+set tap_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_2
+set tap_fanout 12
+set leaf_fanout 14
+# A clock gate drives its registers as a leaf buffer would, but is slower, so it takes fewer.
+set gate_fanout 6
+# Largest width plus height of a group of sinks, in um.
+set leaf_span 150.0
+set tap_span 600.0
+set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# TIMING REPAIR
+set hold_margin 0.15
+# The shift mode times the removal of the reset pins at the reset synchronizers' own flip-flops, which are fed
+# straight from the pin buffers, while their clocks come through the tree. A delay cell before them covers the
+# removal time (0.67 ns at the slow corner).
+set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+# Limits on the late rising arrival at every register and SRAM clock pin of a domain, at the slow corner with derates.
+set max_insertion 3.5
+set max_skew 0.6
+
+# GLOBAL ROUTING
+# Capacity kept back on each layer for the detailed router. The lanes and broadcast store in the middle band load the
+# horizontal layers most, so met1 and met3 keep back less than the vertical ones.
+set layer_adjustments {met1 0.25 met2 0.3 met3 0.05 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# FINISH
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
