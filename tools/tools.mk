@@ -34,3 +34,12 @@ OPENROAD := openroad
 run_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
 export THREADS PNR_SETUP
+
+# TOOL CHECK
+# The landing checks stop here when the machine lacks a tool, rather than passing a step that could not run.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(OPENROAD) poppy verilator signoff; do \
+	    command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
+	    echo "tools-check: $$tool $$($$tool --version 2>/dev/null | head -n 1)"; \
+	done
