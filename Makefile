@@ -1,3 +1,4 @@
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 TOP := smg
@@ -236,3 +237,9 @@ clean-flow:
 # BENCH
 # Simulation targets come from their own include.
 -include tools/sim.mk
+
+# SIGN-OFF
+# Every result from a clean checkout, the project's own checks, then the whole sign-off run.
+.PHONY: signoff
+signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck
+	signoff run signoff/smg.toml
