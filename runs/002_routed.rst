@@ -1,7 +1,10 @@
 Run 002: routed layout and the first whole sign-off
 ===================================================
 
-Commit ae4c040, ``make`` on 8 threads, then ``signoff run signoff/smg.toml``.
+``make`` on 8 threads, then ``signoff run signoff/smg.toml``, on a layout
+built while the back-end stages were still being edited. The stages were
+committed afterwards in ae4c040, and the layout has not been rebuilt from that
+commit, so it may differ from what the committed scripts give.
 
 The layout went through scan stitching, the clock tree, routing on met1 to
 met4 and the GDS merge with no router or antenna violation. Sign-off timed

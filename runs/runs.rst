@@ -23,7 +23,7 @@ Runs
      - not run
      - 446,642
    * - 002
-     - ae4c040
+     - ae4c040, scripts in edit
      - routed, GDS, whole sign-off
      - +0.609
      - 0
