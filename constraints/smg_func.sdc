@@ -3,6 +3,10 @@
 create_clock -name clk_core -period 12.207 [get_ports clk_core]
 create_clock -name clk_cfg -period 25.0 [get_ports clk_cfg]
 
+# MODE
+# Functional operation holds test mode low, so that the resets reach the registers only through their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
 source [file join [file dirname [info script]] smg_common.sdc]
 
 # PORT BUDGETS
@@ -43,10 +47,10 @@ set_input_delay {*}$cfg -min 0.0 [get_ports scan_in[7]]
 set_output_delay {*}$cfg -max $cfg_share [get_ports scan_out[7]]
 set_output_delay {*}$cfg -min 0.0 [get_ports scan_out[7]]
 
-# Scan enable and test mode stand still in this mode and also reach the clk_cfg registers. Those paths are bounded as
-# asynchronous inputs, since a clk_core budget has no fixed phase to clk_cfg.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk_cfg]
+# Scan enable stands still in this mode and also reaches the clk_cfg registers. Those paths are bounded as asynchronous
+# inputs, since a clk_core budget has no fixed phase to clk_cfg.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_cfg]
 
 # RESETS
 # rst_core_n and rst_cfg_n assert asynchronously and are released through reset synchronizers; rst_core_n also feeds the
