@@ -168,7 +168,8 @@ foreach {name driver x y} $clock_trunk {
 }
 
 # TAPS
-# Leaf drivers go to the nearest spoke, and each spoke's drivers are grouped under taps.
+# Leaf drivers go to the nearest spoke, and each spoke's drivers are grouped under taps. A group of fewer than the
+# least, such as one SRAM's alone, joins the nearest tap, since it ran 0.3 ns ahead on its own.
 foreach driver $leaf_drivers {
     lassign $driver x y
     set best ""
@@ -183,7 +184,21 @@ foreach driver $leaf_drivers {
 }
 set taps 0
 dict for {spoke loads} $spoke_loads {
-    set groups [split_groups $loads $tap_fanout $tap_span]
+    set groups {}
+    set small {}
+    foreach group [split_groups $loads $tap_fanout $tap_span] {
+        if {[llength $group] < $min_tap_loads} { lappend small {*}$group } else { lappend groups $group }
+    }
+    foreach item $small {
+        set nearest 0
+        set best ""
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [centroid [lindex $groups $i]] x y
+            set distance [expr {abs($x - [lindex $item 0]) + abs($y - [lindex $item 1])}]
+            if {$best eq "" || $distance < $best} { set best $distance; set nearest $i }
+        }
+        if {$best eq ""} { lappend groups [list $item] } else { lset groups $nearest end+1 $item }
+    }
     foreach group $groups {
         lassign [centroid $group] x y
         set tap [new_cell $tap_buffer clock_tap_$taps $x $y]

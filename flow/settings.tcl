@@ -4,14 +4,16 @@ set site unithd
 set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*}
 
 # OUTLINE
-# Lengths are in microns. The core is sized for 45% utilization at 1.6:1 and is set again at RTL freeze.
+# Lengths are in microns. Fixed at RTL freeze: 446,391 um2 of placed cells (fill, taps and decap aside) and 1,713,352
+# um2 of macros, at 45% utilization and 1.6:1, give 2,771.04 x 1,732.64 um of core. The die is 10 um larger on every
+# side, rounded up to the site and row grid at the lower left corner.
 set site_width 0.46
 set row_height 2.72
-set core_sites 5960
-set core_rows 630
+set core_sites 6024
+set core_rows 637
 set core_margin 10.0
 set utilization_target 45.0
-set utilization_tolerance 5.0
+set utilization_tolerance 1.0
 
 # MACROS
 # Wrapper instance and the macro expected one level below it, in rows from the west.
@@ -101,26 +103,29 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 set clock_trunk {
     root      clk_core   14.0   24.0
     hub_w     root      760.0  380.0
-    hub_s     root     1381.0  650.0
-    hub_m     root     1381.0  690.0
-    hub_c     root     1381.0  720.0
-    hub_e     root     1381.0  750.0
+    hub_s     root     1395.0  650.0
+    hub_m     root     1395.0  690.0
+    hub_c     root     1395.0  720.0
+    hub_e     root     1395.0  750.0
     spoke_w1  hub_w     150.0  240.0
     spoke_w2  hub_w     150.0  480.0
-    spoke_s1  hub_s     800.0  230.0
-    spoke_s2  hub_s    1120.0  220.0
+    spoke_s1  hub_s     820.0  230.0
+    spoke_s2  hub_s    1030.0  230.0
+    spoke_s3  hub_s    1250.0  300.0
     spoke_m1  hub_m     850.0 1100.0
     spoke_m2  hub_m    1250.0 1080.0
     spoke_m3  hub_m    1450.0 1030.0
-    spoke_m4  hub_c    1620.0 1020.0
+    spoke_m4  hub_c    1680.0 1020.0
     spoke_m5  hub_c    1830.0 1080.0
     spoke_ne  hub_e    2450.0 1150.0
 }
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 # Lightly loaded spokes ran ahead of the others on extracted wires, so they take weaker buffers: the read port's spoke
-# (three taps, 0.5 ns ahead), the nearer spoke of the west block (0.3 ns) and the east end of the middle band (0.25 ns).
-set trunk_cells {spoke_ne sky130_fd_sc_hd__clkbuf_4 spoke_w1 sky130_fd_sc_hd__clkbuf_8 spoke_m5 sky130_fd_sc_hd__clkbuf_8}
+# (three taps) and the nearer spoke of the west block.
+set trunk_cells {spoke_ne sky130_fd_sc_hd__clkbuf_8 spoke_w1 sky130_fd_sc_hd__clkbuf_8}
 set tap_buffer sky130_fd_sc_hd__clkbuf_16
+# A tap over fewer leaf drivers, such as one SRAM's alone, ran 0.3 ns ahead: such groups join the nearest tap.
+set min_tap_loads 3
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_2
 set tap_fanout 12
