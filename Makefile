@@ -238,8 +238,11 @@ clean-flow:
 # Simulation targets come from their own include.
 -include tools/sim.mk
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 # SIGN-OFF
 # Every result from a clean checkout, the project's own checks, then the whole sign-off run.
 .PHONY: signoff
-signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck
+signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck views
 	signoff run signoff/smg.toml
