@@ -23,9 +23,11 @@ proc result {name ok text} {
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
 result outline [expr {abs($core_w - $core_sites * $site_width) < 0.01 && abs($core_h - $core_rows * $row_height) < 0.01}] \
-    [format "core %.2f x %.2f, planned %d sites x %d rows" $core_w $core_h $core_sites $core_rows]
+    [format "core %.2f x %.2f, planned %d sites x %d rows; die %.2f x %.2f, %.0f um2" $core_w $core_h $core_sites \
+        $core_rows [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}]]
 result aspect [expr {abs($core_w / $core_h - 1.6) < 0.02}] [format "core %.3f:1" [expr {$core_w / $core_h}]]
-set margins [list [um [$core xMin]] [um [$core yMin]] [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+    [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set margins_ok 1
 foreach margin $margins { if {$margin < $core_margin || $margin > $core_margin + $row_height} { set margins_ok 0 } }
 result margin $margins_ok [format "die margins %s um" [lmap margin $margins { format %.2f $margin }]]
