@@ -1,6 +1,7 @@
 # SIMULATION
 # bench runs every bench run in Poppy, bench-verilator the same in Verilator,
-# bench-lanes the workload at LANES = 6 and 7, and xcheck the four-state reset check.
+# bench-lanes the workload at LANES = 6 and 7, xcheck the four-state reset check, and scan-shift the shift through
+# every scan chain of the routed netlist.
 
 SIM_BUILD ?= build/tb
 SIM_JOBS ?= 3
@@ -34,7 +35,7 @@ VERILATOR_BUILD = $(VERILATOR) --binary --timing -Wno-fatal --timescale $(SIM_TI
 # Without the raised limit a Verilator run stops at its first $error, before the bench prints its verdict.
 VERILATOR_RUN_ARGS := +verilator+error+limit+100
 
-.PHONY: bench bench-verilator bench-lanes xcheck
+.PHONY: bench bench-verilator bench-lanes xcheck scan-shift
 
 # RUN LIST
 $(SIM_RUN_LIST): design.json
@@ -122,3 +123,38 @@ xcheck:
 	bad_last=$$(grep -v -E '^poppy:' $(SIM_BUILD)/xcheck/bad_case.log | tail -n 1); \
 	echo "case without output reset: $$bad_last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "XCHECK PASS" ] && [ "$$bad_last" = "XCHECK FAIL" ]
+
+# SCAN SHIFT
+# Every chain of the routed netlist must shift at its reported length, and a copy with one chain cut short must fail.
+SIM_SCAN_NETLIST ?= build/flow/final/smg.v
+SIM_SCAN_CHAINS ?= build/flow/place/reports/scan_chains.txt
+SIM_SCAN_TB := tests/smg_scan_shift_tb.sv
+SIM_SCAN_BAD := tests/cases/scan_shift_short_chain.py
+SIM_SCAN_BAD_CHAIN := 3
+SIM_SCAN_DIR = $(SIM_BUILD)/scan_shift
+SIM_SCAN_SECONDS ?= 600
+
+# scan_run NETLIST LOG: run the shift bench on NETLIST, timed, with the SRAMs' access lines left out of LOG.
+define scan_run
+start=$$(date +%s.%N); \
+timeout $(SIM_SCAN_SECONDS) $(POPPY_SIM) $(SIM_KIT_MODELS) $(1) $(SIM_SCAN_TB) --top smg_scan_shift_tb \
+    +chains=$(SIM_SCAN_CHAINS) < /dev/null > $(2).raw 2>&1; status=$$?; \
+seconds=$$(printf '%.1f' "$$(echo "$$(date +%s.%N) - $$start" | bc)"); \
+grep -v -E '$(SIM_QUIET)' $(2).raw > $(2); rm -f $(2).raw; \
+last=$$(grep -v -E '^poppy:' $(2) | tail -n 1)
+endef
+
+scan-shift:
+	@mkdir -p $(SIM_SCAN_DIR)
+	@test -f $(SIM_SCAN_NETLIST) || { echo "scan-shift: no netlist $(SIM_SCAN_NETLIST)"; exit 1; }
+	@$(call scan_run,$(SIM_SCAN_NETLIST),$(SIM_SCAN_DIR)/design.log); \
+	grep -E '^chain [0-9]' $(SIM_SCAN_DIR)/design.log; \
+	echo "design: $$last (exit $$status, $$seconds s)"; \
+	design_ok=0; [ $$status -eq 0 ] && [ "$$last" = "SCAN PASS" ] && design_ok=1; \
+	python3 $(SIM_SCAN_BAD) $(SIM_SCAN_NETLIST) $(SIM_SCAN_DIR)/smg_short_chain.v $(SIM_SCAN_BAD_CHAIN) \
+	    > $(SIM_SCAN_DIR)/short_chain.log 2>&1 || { cat $(SIM_SCAN_DIR)/short_chain.log; exit 1; }; \
+	$(call scan_run,$(SIM_SCAN_DIR)/smg_short_chain.v,$(SIM_SCAN_DIR)/short_chain_run.log); \
+	grep -E '^chain $(SIM_SCAN_BAD_CHAIN) .* FAIL' $(SIM_SCAN_DIR)/short_chain_run.log; \
+	echo "chain $(SIM_SCAN_BAD_CHAIN) a flip-flop short: $$last ($$seconds s)"; \
+	[ $$design_ok -eq 1 ] && [ "$$last" = "SCAN FAIL" ] \
+	    && grep -q -E '^chain $(SIM_SCAN_BAD_CHAIN) .* FAIL' $(SIM_SCAN_DIR)/short_chain_run.log
