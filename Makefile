@@ -244,5 +244,5 @@ include flow/views.mk
 # SIGN-OFF
 # Every result from a clean checkout, the project's own checks, then the whole sign-off run.
 .PHONY: signoff
-signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck views
+signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift views
 	signoff run signoff/smg.toml
