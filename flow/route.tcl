@@ -48,6 +48,54 @@ set hold_global [worst_slack -min -corner fast]
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
+# IMPLANT SPACING
+# An and2_0 that abuts an o21ai on its left breaks npc.2. Each such and2_0 gets a site of padding on its left and the
+# placement is legalized again; the nets of the cells that moved are routed again.
+proc npc_pairs {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set pairs {}
+    dict for {y cells} $rows {
+        set ends {}
+        foreach cell $cells {
+            if {[regexp $::npc_left [[[lindex $cell 2] getMaster] getName]]} { dict set ends [lindex $cell 1] 1 }
+        }
+        foreach cell $cells {
+            if {[regexp $::npc_right [[[lindex $cell 2] getMaster] getName]] && [dict exists $ends [lindex $cell 0]]} {
+                lappend pairs [lindex $cell 2]
+            }
+        }
+    }
+    return $pairs
+}
+set parted [npc_pairs]
+if {[llength $parted]} {
+    set locations [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set locations $inst [$inst getLocation] }
+    global_route -start_incremental
+    set_placement_padding -instances [lmap inst $parted { $inst getName }] -left 1
+    detailed_placement
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getLocation] eq [dict get $locations $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $net 1 }
+        }
+    }
+    foreach net [dict keys $nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    puts "route: [llength $parted] and2_0 cells parted from an o21ai, [dict size $nets] nets routed again"
+}
+if {[llength [npc_pairs]]} {
+    puts "route: FAIL [llength [npc_pairs]] and2_0 cells still abut an o21ai"
+    exit 1
+}
+
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(TOP).odb
 write_def $::env(STAGE_DIR)/$::env(TOP).def

@@ -154,5 +154,10 @@ set layer_adjustments {met1 0.25 met2 0.3 met3 0.05 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
+# IMPLANT SPACING
+# Left and right cells that break npc.2 when they abut.
+set npc_left {__o21ai_}
+set npc_right {__and2_0$}
+
 # FINISH
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
