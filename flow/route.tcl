@@ -49,8 +49,8 @@ set hold_global [worst_slack -min -corner fast]
 detailed_route -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 # IMPLANT SPACING
-# An and2_0 that abuts an o21ai on its left breaks npc.2. Each such and2_0 gets a site of padding on its left and the
-# placement is legalized again; the nets of the cells that moved are routed again.
+# An and2_0 that abuts an o21ai breaks npc.2, on either side once the pair is mirrored. Each such and2_0 gets a site
+# of padding on both sides and the placement is legalized again; the nets of the cells that moved are routed again.
 proc npc_pairs {} {
     set rows {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -59,13 +59,17 @@ proc npc_pairs {} {
     }
     set pairs {}
     dict for {y cells} $rows {
-        set ends {}
+        set edges {}
         foreach cell $cells {
-            if {[regexp $::npc_left [[[lindex $cell 2] getMaster] getName]]} { dict set ends [lindex $cell 1] 1 }
+            if {[regexp $::npc_neighbour [[[lindex $cell 2] getMaster] getName]]} {
+                dict set edges [lindex $cell 0] 1
+                dict set edges [lindex $cell 1] 1
+            }
         }
         foreach cell $cells {
-            if {[regexp $::npc_right [[[lindex $cell 2] getMaster] getName]] && [dict exists $ends [lindex $cell 0]]} {
-                lappend pairs [lindex $cell 2]
+            lassign $cell x_min x_max inst
+            if {[regexp $::npc_parted [[$inst getMaster] getName]] && ([dict exists $edges $x_min] || [dict exists $edges $x_max])} {
+                lappend pairs $inst
             }
         }
     }
@@ -76,7 +80,7 @@ if {[llength $parted]} {
     set locations [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set locations $inst [$inst getLocation] }
     global_route -start_incremental
-    set_placement_padding -instances [lmap inst $parted { $inst getName }] -left 1
+    set_placement_padding -instances [lmap inst $parted { $inst getName }] -left 1 -right 1
     detailed_placement
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -155,9 +155,9 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # IMPLANT SPACING
-# Left and right cells that break npc.2 when they abut.
-set npc_left {__o21ai_}
-set npc_right {__and2_0$}
+# Cells that break npc.2 when they abut: the parted one moves a site away from its neighbour.
+set npc_neighbour {__o21ai_}
+set npc_parted {__and2_0$}
 
 # FINISH
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
