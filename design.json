@@ -43,7 +43,9 @@
       "+test=core_reset",
       "+test=core_reset_cfg",
       "+test=cfg_reset",
-      "+test=est_last"
+      "+test=est_last",
+      "+test=build_reset",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -177,10 +177,11 @@ module smg_tb;
   end
 
   // TEST MODE PINS
+  // test_mode is driven from MAIN, because one run holds it high from before
+  // the first reset.
 
   initial begin
     scan_en   = 1'b0;
-    test_mode = 1'b0;
     scan_in   = 8'h00;
   end
 
@@ -1728,6 +1729,114 @@ module smg_tb;
     check_status(1'b1);
   endtask
 
+  // Core reset at every cycle from the 32nd tap of a set until the end of its build
+  int build_cycles = 0;
+
+  task automatic test_build_reset();
+    smg_config_t cfg;
+    smg_config_t sweep_cfg;
+    set_engine(1'b1, READ_BLOCKS, 0, 0, 2, 1'b0);
+    source_gap_pct = 0;
+
+    // Reference build
+    cfg = random_config(4, 3, 7);
+    configure(cfg);
+    core_cycles(10);
+    push_set(random_taps());
+    wait_source_idle();
+    wait_build_ends(build_ends + 1);
+    build_cycles = slot - set_end_slot;
+    $display("est_ready rises %0d cycles after the 32nd tap", build_cycles);
+    wait_released(1);
+
+    // Codes at their reset value, so that each commit takes two writes
+    sweep_cfg = random_config(4, 3, 7);
+    for (int k = 0; k < code_slots; k++)
+      sweep_cfg.code[k] = '0;
+    for (int offset = 0; offset <= build_cycles + 2; offset++) begin
+      configure(sweep_cfg);
+      core_cycles(10);
+      push_set(random_taps());
+      wait_source_idle();
+      core_cycles(offset);
+      core_reset_pulse(4);
+
+      // A new set would restart the builder and hide a start left over from
+      // the lost set. The block is left idle for longer than a build at
+      // K = 16 plus a Gram phase at K = 4 before STATUS is read.
+      core_cycles(700);
+      check_status(1'b1);
+    end
+
+    // The block still works
+    configure(random_config(16, 3, 7));
+    core_cycles(10);
+    send_set(random_taps());
+    wait_released(2);
+    settle();
+    check_status(1'b1);
+  endtask
+
+  // Test mode with scan_en low: the resets follow their pins
+  task automatic test_test_mode_reset();
+    smg_config_t cfg;
+    int          aborts_before;
+    logic [31:0] value;
+    `CHECK(test_mode === 1'b1 && scan_en === 1'b0, ("bench: test_mode %b, scan_en %b", test_mode, scan_en))
+    set_engine(1'b1, READ_BLOCKS, 30, 0, 2, 1'b0);
+    source_gap_pct = 0;
+
+    // A set after the first reset
+    cfg = random_config(4, 3, 7);
+    configure(cfg);
+    core_cycles(10);
+    send_set(random_taps());
+    wait_published(1);
+
+    // Core reset during the read-out, held long enough to see the outputs stay low
+    while (!(held && auto_pos >= 100))
+      @(core_slot_done);
+    aborts_before = aborts;
+    core_reset_assert();
+    `CHECK(aborts == aborts_before + 1, ("bench: the held set was not aborted"))
+    core_cycles(20);
+    core_reset_release();
+    post_reset_accesses(4);
+
+    // Registers back at their reset values
+    check_status(1'b1);
+    cfg_read_expect(ADDR_CONFIG, 32'h0);
+    cfg_read_expect(6'h02, 32'h0);
+
+    // Core resets with a register request open
+    reset_during_access(1'b0, 4, 4);
+    reset_during_access(1'b1, 9, 5);
+
+    // Register port reset with the core idle
+    cfg_write(6'h0C, 32'hA5A5_0F0F);
+    cfg_reset_assert();
+    cfg_cycles(4);
+    @(cfg_slot_done);
+    #0.3;
+    rst_cfg_n = 1'b1;
+    cfg_read_expect(6'h0C, 32'hA5A5_0F0F);
+
+    // A set after both resets, with a commit rejected first
+    cfg = random_config(6, 2, 8);
+    write_pending(cfg);
+    cfg_write(ADDR_CONFIG, config_word(0, 2, 8));
+    commit();
+    cfg_read(ADDR_STATUS, value);
+    `CHECK(value[1:0] === 2'b10, ("STATUS %h after a rejected commit", value))
+    configure(cfg);
+    core_cycles(10);
+    set_engine(1'b1, READ_BLOCKS, 0, 0, 2, 1'b0);
+    send_set(random_taps());
+    wait_released(sets_released + 1);
+    settle();
+    check_status(1'b1);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1741,24 +1850,27 @@ module smg_tb;
       end
     end
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = 600.0;
+      watchdog_us = test_name == "build_reset" ? 1500.0 : 600.0;
+    test_mode = test_name == "test_mode_reset";
     source_gap_pct = 0;
     slot = 0;
     start();
     case (test_name)
-      "workload":       test_workload();
-      "code_counts":    test_code_counts();
-      "stalls":         test_stalls();
-      "commit_phases":  test_commit_phases();
-      "full_scale":     test_full_scale();
-      "late_tap":       test_late_tap();
-      "all_entries":    test_all_entries();
-      "release":        test_release();
-      "core_reset":     test_core_reset();
-      "core_reset_cfg": test_core_reset_cfg();
-      "cfg_reset":      test_cfg_reset();
-      "est_last":       test_est_last();
-      default:          `CHECK(0, ("unknown test %s", test_name))
+      "workload":        test_workload();
+      "code_counts":     test_code_counts();
+      "stalls":          test_stalls();
+      "commit_phases":   test_commit_phases();
+      "full_scale":      test_full_scale();
+      "late_tap":        test_late_tap();
+      "all_entries":     test_all_entries();
+      "release":         test_release();
+      "core_reset":      test_core_reset();
+      "core_reset_cfg":  test_core_reset_cfg();
+      "cfg_reset":       test_cfg_reset();
+      "est_last":        test_est_last();
+      "build_reset":     test_build_reset();
+      "test_mode_reset": test_test_mode_reset();
+      default:           `CHECK(0, ("unknown test %s", test_name))
     endcase
     finish_run();
   end
