@@ -150,6 +150,11 @@ stitched in the layout. In the RTL scan_out is tied low and scan_in is not read.
 In the layout scan_out shows the last flop of each chain, so its value in
 functional operation carries no meaning.
 
+With test_mode high each reset reaches its registers straight from its pin,
+asserting and releasing with the pin, and with scan_en low the block otherwise
+works as in functional operation. The tester releases a reset pin away from
+the edges of that reset's clock, since no synchronizer stands between them.
+
 Computation
 -----------
 
