@@ -266,3 +266,119 @@ scan_en) gate the wide registers that load rarely: the tap store (one gate a
 tap) and the configuration copy, the pending codes (one gate a code) and the
 committed configuration, the broadcast store (one gate an entry), the response
 builder's datapath while no sample is in it, and the lane result registers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6d5edeb (the last change under rtl/). The first
+full pass (routed layout, GDS, whole sign-off, scan shift through every chain)
+called for no RTL change. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+Floorplan
+---------
+
+Outline. Fixed at RTL freeze from run 003, a rebuild of e8d85d4 whose
+placement held 446,391 um2 of standard cells (fill, taps and decap not
+counted) beside 1,713,352 um2 of SRAMs. At 45% utilization, counted as cells
+plus macros over the core, and 1.6:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core, 6,024 sites x 637 rows
+     - 2,771.04
+     - 1,732.64
+     - 4,801,215
+   * - die, core plus 10 um on every side
+     - 2,791.04
+     - 1,752.64
+     - 4,891,688
+
+The die's lower left corner lies at (0.12, 0.88) um in the layout's
+coordinates, where the core's corner snaps to the site and row grid.
+
+Macros, all R0 with port 0 facing the logic:
+
+- North row, flush with the north and west core edges, 60 um apart:
+  u_lag0_buf0, u_lag1_buf0, u_lag0_buf1, u_lag1_buf1. On the frozen outline
+  265 um stay free at the northeast corner, against the 235 um that the I/O
+  revision's read-port pins need.
+- Bank row, centred, 80 um channels, top edges 1 um above a 6.9 um global
+  routing line nearest a lower edge at 500 um: u_resp_bank0 to 3. Soft
+  blockages keep the three channels for the broadcast and lane buses.
+- A 5 um halo round every macro is kept free of cells and taps.
+
+Pins: clocks and resets at the southwest corner of the west edge, then the
+estimate stream and the register port on the west edge (met3); the read port
+on the east edge from its north end (met3); test pins on the south edge
+(met2), chain 7 beside the register bridge, chains 0 to 6 spread east. Pitch
+4.08 um. The last 235 um of the north edge hold no pin.
+
+The placer puts the lanes in the band between the two macro rows rather than
+split under and over the bank row as first planned; timing and routing are met
+that way, and the read port is held at the northeast corner by a region guide.
+
+Power grid
+----------
+
+met1 rails, met4 straps (1.6 um, 54.4 um pitch) up and met5 straps (1.6 um,
+27.2 um pitch) across, met5 over the macros joined to their met4 supply pins.
+The met5 straps end in the supply pins on the west and east edges, where the
+grid is fed. Fed only there, a rail carries its current sideways along 63
+straps: at 49 mA (eight SRAMs at 6 mW and 40 mW of logic at 1.8 V) a strap's
+middle drops about 5 mV under an even load and 16 mV if the bank row's current
+all met mid-die, against 54 mV (3%). Sign-off's static analysis at the
+workload's power is in the run records.
+
+Clock tree
+----------
+
+clk_core enters at the southwest corner. The tree is built by the flow's own
+script, not by the tree builder:
+
+- a root buffer at the pin and five hubs (one for the west block, four at
+  the centre of the die), placed by hand;
+- eleven spokes placed by hand over the register groups: two in the west
+  block, three in the south band, five in the middle band and one for the
+  read port;
+- under each spoke, taps over groups of up to 12 leaf drivers, and the leaf
+  drivers: leaf buffers over up to 14 registers, each clock gate (copied so
+  that each copy drives up to 6 registers), and a weak buffer beside each
+  SRAM clock pin. Every sink is five cells from the pin, with no clock gate
+  in series with a leaf buffer.
+
+Leaf drivers go to the nearest spoke; a tap group of fewer than three leaf
+drivers joins its nearest tap, since a single SRAM pin on a tap of its own ran
+0.3 ns ahead. The read port's spoke and the nearer west spoke take a weaker
+buffer, since with less load they ran ahead. After the tree, the constraints
+are read again (port budgets follow the tree's mean arrival) and timing is
+repaired; the tree's cells are not touched by repair. clk_cfg (119 registers
+by the west edge) gets a small tree from the tree builder.
+
+The project's clock report (``make clock-report``) gives insertion and skew
+per domain at the slow corner, with derates, on the routed layout extracted
+with the kit's maximum rules, SRAM clock pins included. The limits are 3.5 ns
+and 0.6 ns. Run 004 read 3.158 ns max insertion and 0.508 ns skew for
+clk_core, 0.885 ns and 0.007 ns for clk_cfg.
+
+The hand placing is tuned to the frozen outline and placement: a change of
+the netlist that moved the north band's registers (run 004, trial of a cell
+left out for a DRC rule) raised clk_core skew to 0.65 ns. Any later change
+that moves the placement has to be checked against the clock report.
+
+Scan
+----
+
+Every flop is a scan flop, swapped in after the floorplan. After global
+placement the chains are stitched by location: eight chains, chain 7 holding
+the 119 clk_cfg flops and chains 0 to 6 the clk_core flops in equal shares of
+1,225 or 1,226, each running up one half of its strip and down the other, and
+each synchronizer's two stages kept together in order, so that no chain ends
+on a first stage. The clock gates' test enable is scan_en; test_mode hands
+the resets to their pins. ``make scan-shift`` flushes a random pattern
+through every chain of the routed netlist.
