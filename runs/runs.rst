@@ -31,3 +31,45 @@ Runs
      - 0
      - 2 (npc.2)
      - 489,820
+   * - 003
+     - e8d85d4
+     - rebuilt to GDS, whole sign-off OPEN (crossings, drc, record)
+     - +0.609
+     - 0
+     - +0.124
+     - 0
+     - 2 (npc.2)
+     - 489,820
+   * - 004
+     - 0b59910
+     - frozen outline, whole sign-off OPEN (drc, record)
+     - +0.255
+     - 0
+     - +0.077
+     - 3 (met1, one global routing cell)
+     - 8 (npc.2)
+     - 476,920
+   * - 005
+     - bc3c075
+     - whole sign-off FAIL (drc)
+     - +0.255
+     - 0
+     - +0.077
+     - 3 (met1, one global routing cell)
+     - 1 (npc.2)
+     - 476,920
+   * - 006
+     - 0144a99
+     - whole sign-off PASS, figures recorded
+     - +0.255
+     - 0
+     - +0.077
+     - 3 (met1, one global routing cell)
+     - 0
+     - 476,920
+
+Overflow is the global router's final count; detailed routing left no
+violation in any run. WNS and hold are sign-off's worst over modes and corners
+from run 003 on. Each run that decided something has a record beside this
+table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
+(implant spacing) and 006 (signed off).
