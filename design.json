@@ -37,14 +37,12 @@
       "+test=stalls +seed=3",
       "+test=commit_phases",
       "+test=full_scale",
-      "+test=late_tap",
-      "+test=all_entries",
+      "+test=late_tap_all_entries",
       "+test=release",
       "+test=core_reset",
       "+test=core_reset_cfg",
       "+test=cfg_reset",
       "+test=est_last",
-      "+test=build_reset",
       "+test=test_mode_reset"
     ]
   },

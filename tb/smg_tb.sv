@@ -977,6 +977,15 @@ module smg_tb;
     core_reset_release();
   endtask
 
+  // In test mode the core reset follows its pin, so a pulse between two edges
+  // clears every register with reset and lets no edge pass while it is low.
+  task automatic core_reset_short_pulse();
+    `CHECK(test_mode === 1'b1, ("bench: a core reset shorter than a cycle outside test mode"))
+    core_reset_assert();
+    #(period_ns / 3.0);
+    rst_core_n = 1'b1;
+  endtask
+
   task automatic cfg_reset_assert();
     rst_cfg_n = 1'b0;
     cfg_req   = 1'b0;
@@ -1314,6 +1323,8 @@ module smg_tb;
     smg_config_t cfg;
     smg_taps_t   taps;
     smg_set_t    set;
+    int          first;
+    first = sets_released;
     set_engine(1'b1, READ_ALL, 0, 0, 2, 1'b0);
     source_gap_pct = 0;
     cfg = random_config(16, 0, 0);
@@ -1334,7 +1345,7 @@ module smg_tb;
     configure(cfg);
     core_cycles(10);
     send_set(random_taps());
-    wait_released(2);
+    wait_released(first + 2);
     settle();
   endtask
 
@@ -1732,9 +1743,11 @@ module smg_tb;
   // Core reset at every cycle from the 32nd tap of a set until the end of its build
   int build_cycles = 0;
 
-  task automatic test_build_reset();
+  task automatic test_build_reset(bit short_pulse = 1'b0);
     smg_config_t cfg;
     smg_config_t sweep_cfg;
+    int          first;
+    first = sets_released;
     set_engine(1'b1, READ_BLOCKS, 0, 0, 2, 1'b0);
     source_gap_pct = 0;
 
@@ -1747,7 +1760,7 @@ module smg_tb;
     wait_build_ends(build_ends + 1);
     build_cycles = slot - set_end_slot;
     $display("est_ready rises %0d cycles after the 32nd tap", build_cycles);
-    wait_released(1);
+    wait_released(first + 1);
 
     // Codes at their reset value, so that each commit takes two writes
     sweep_cfg = random_config(4, 3, 7);
@@ -1759,7 +1772,10 @@ module smg_tb;
       push_set(random_taps());
       wait_source_idle();
       core_cycles(offset);
-      core_reset_pulse(4);
+      if (short_pulse)
+        core_reset_short_pulse();
+      else
+        core_reset_pulse(4);
 
       // A new set would restart the builder and hide a start left over from
       // the lost set. The block is left idle for longer than a build at
@@ -1772,7 +1788,7 @@ module smg_tb;
     configure(random_config(16, 3, 7));
     core_cycles(10);
     send_set(random_taps());
-    wait_released(2);
+    wait_released(first + 2);
     settle();
     check_status(1'b1);
   endtask
@@ -1835,6 +1851,9 @@ module smg_tb;
     wait_released(sets_released + 1);
     settle();
     check_status(1'b1);
+
+    // Core resets shorter than a cycle across a build
+    test_build_reset(1'b1);
   endtask
 
   // MAIN
@@ -1850,7 +1869,7 @@ module smg_tb;
       end
     end
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = test_name == "build_reset" ? 1500.0 : 600.0;
+      watchdog_us = test_name inside {"core_reset", "test_mode_reset"} ? 2000.0 : 600.0;
     test_mode = test_name == "test_mode_reset";
     source_gap_pct = 0;
     slot = 0;
@@ -1861,14 +1880,18 @@ module smg_tb;
       "stalls":          test_stalls();
       "commit_phases":   test_commit_phases();
       "full_scale":      test_full_scale();
-      "late_tap":        test_late_tap();
-      "all_entries":     test_all_entries();
+      "late_tap_all_entries": begin
+        test_late_tap();
+        test_all_entries();
+      end
       "release":         test_release();
-      "core_reset":      test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_build_reset();
+      end
       "core_reset_cfg":  test_core_reset_cfg();
       "cfg_reset":       test_cfg_reset();
       "est_last":        test_est_last();
-      "build_reset":     test_build_reset();
       "test_mode_reset": test_test_mode_reset();
       default:           `CHECK(0, ("unknown test %s", test_name))
     endcase
