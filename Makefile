@@ -130,7 +130,7 @@ $(CTS_DB): $(STAMPS)/cts.sha
 	@cat $(CTS_DIR)/reports/summary.txt
 
 # ROUTING
-$(eval $(call content_stamp,route,$(PNR_VERSION),$(CTS_DB) flow/route.tcl $(STAGE_COMMON),$(CTS_DB)))
+$(eval $(call content_stamp,route,$(PNR_VERSION),$(CTS_DB) flow/route.tcl flow/implant_spacing.tcl $(STAGE_COMMON),$(CTS_DB)))
 
 route: $(ROUTE_DB)
 
@@ -215,6 +215,8 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	@grep -m 1 'FAIL utilization' $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no utilization failure"; exit 1; }
 	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
 	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
+	$(call expect_failure,implant_spacing,CTS_DB=$(CTS_DB) \
+	    $(call run_pnr,tests/cases/implant_spacing.tcl,$(CASES_DIR)/implant_spacing/check.log),FAIL .* and2_0 cells abut an o21ai)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level below.

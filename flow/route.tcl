@@ -46,35 +46,13 @@ set setup_global [worst_slack -max -corner slow]
 set hold_global [worst_slack -min -corner fast]
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set route_options [list -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1]
+detailed_route {*}$route_options
 
 # IMPLANT SPACING
 # An and2_0 that abuts an o21ai breaks npc.2, on either side once the pair is mirrored. Each such and2_0 gets a site
 # of padding on both sides and the placement is legalized again; the nets of the cells that moved are routed again.
-proc npc_pairs {} {
-    set rows {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set pairs {}
-    dict for {y cells} $rows {
-        set edges {}
-        foreach cell $cells {
-            if {[regexp $::npc_neighbour [[[lindex $cell 2] getMaster] getName]]} {
-                dict set edges [lindex $cell 0] 1
-                dict set edges [lindex $cell 1] 1
-            }
-        }
-        foreach cell $cells {
-            lassign $cell x_min x_max inst
-            if {[regexp $::npc_parted [[$inst getMaster] getName]] && ([dict exists $edges $x_min] || [dict exists $edges $x_max])} {
-                lappend pairs $inst
-            }
-        }
-    }
-    return $pairs
-}
+source flow/implant_spacing.tcl
 set parted [npc_pairs]
 if {[llength $parted]} {
     set locations [dict create]
@@ -92,11 +70,12 @@ if {[llength $parted]} {
     }
     foreach net [dict keys $nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
     global_route -end_incremental
-    detailed_route -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    detailed_route {*}$route_options
     puts "route: [llength $parted] and2_0 cells parted from an o21ai, [dict size $nets] nets routed again"
 }
-if {[llength [npc_pairs]]} {
-    puts "route: FAIL [llength [npc_pairs]] and2_0 cells still abut an o21ai"
+set left [llength [npc_pairs]]
+if {$left} {
+    puts "route: FAIL $left and2_0 cells still abut an o21ai"
     exit 1
 }
 
