@@ -211,10 +211,12 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	$(call expect_failure,open_supply,$(call place_case,open_supply,FLOORPLAN_DB=$(CASES_DIR)/open_supply/floorplan.odb),FAIL supply pin)
 	$(call expect_failure,floorplan_settings,DEF=$(PLACE_DIR)/$(TOP).def CHECK_SETTINGS=tests/cases/floorplan_settings.tcl \
 	    $(call run_openroad,scripts/check_floorplan.tcl,$(CASES_DIR)/floorplan_settings/check.log),FAIL bank_row)
-	@grep -m 1 'FAIL north_row' $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no north_row failure"; exit 1; }
-	@grep -m 1 'FAIL utilization' $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no utilization failure"; exit 1; }
+	@for item in outline margin north_row utilization; do \
+	    grep -m 1 "FAIL $$item " $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no $$item failure"; exit 1; }; \
+	done
 	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
 	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
+	$(call expect_failure,lane_limit,$(MAKE) -s bench-lanes SIM_CYCLE_LIMIT=3400 SIM_BUILD=$(CASES_DIR)/lane_limit,LANES=6: FIGURE cycles_per_set)
 	$(call expect_failure,implant_spacing,CTS_DB=$(CTS_DB) \
 	    $(call run_pnr,tests/cases/implant_spacing.tcl,$(CASES_DIR)/implant_spacing/check.log),FAIL .* and2_0 cells abut an o21ai)
 
