@@ -34,6 +34,8 @@ smg.v                     routed netlist with the scan chains stitched, without
 smg.sdc                   the functional mode's constraints, port budgets
                           referred to registers chosen on the slow corner's
                           parasitics, for flat timing with smg.v and a SPEF
+smg_pins.csv              pin order: each signal pin's edge, layer and centre,
+                          by edge and in order along it
 smg_ss_100C_1v60.lib,     timing models of the functional mode, one a corner,
 smg_ff_n40C_1v95.lib      for timing the top with the block as one cell
 smg_ss_100C_1v60.spef,    parasitics extracted with the kit's maximum and

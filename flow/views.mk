@@ -4,7 +4,7 @@
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEW_ABSTRACT := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc
+VIEW_ABSTRACT := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_pins.csv
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEW_ABSTRACT) $(VIEW_TIMING)
 VIEW_INPUTS := $(FINAL_DB) flow/views.tcl flow/constraints.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS)
 run_view = VIEW_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(1) $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/logs/$(2).log) \
@@ -58,6 +58,8 @@ define check_views
 	        END {ok = modules && instances; print "views: " (ok ? "" : "FAIL ") head ", " modules + 0 " modules, " instances + 0 " instances"; exit !ok}' $$file;; \
 	    *.sdc) awk -v head="$$head" '/^create_clock /{clocks++} /^set_(input|output)_delay /{delays++} \
 	        END {ok = clocks && delays; print "views: " (ok ? "" : "FAIL ") head ", " clocks + 0 " clocks, " delays + 0 " port delays"; exit !ok}' $$file;; \
+	    *.csv) awk -v head="$$head" -F , 'NR > 1 {pins++; edges[$$1]++} \
+	        END {ok = pins > 0; print "views: " (ok ? "" : "FAIL ") head ", " pins + 0 " signal pins, " length(edges) " edges"; exit !ok}' $$file;; \
 	    *.spef) awk -v head="$$head" '/^\*D_NET /{nets++} \
 	        END {ok = nets > 0; print "views: " (ok ? "" : "FAIL ") head ", " nets + 0 " nets"; exit !ok}' $$file;; \
 	    *.lib) awk -v head="$$head" ' \

@@ -63,6 +63,34 @@ switch $::env(VIEW_STEP) {
         # Every layer that the block uses is blocked over its whole outline, so the top routes nothing across it.
         write_abstract_lef -bloat_occupied_layers $views/$top.lef
         write_verilog -remove_cells $fill_cells $views/$top.v
+
+        # PIN ORDER
+        # Signal pins by edge, in order along it: west and east from south to north, south and north from west to east.
+        set block [ord::get_db_block]
+        set dbu [$block getDefUnits]
+        set die [$block getDieArea]
+        set pins {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set box [lindex [$bterm getBPins] 0]
+            set shape [lindex [$box getBoxes] 0]
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set edges [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+            set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+            set along [expr {$edge in {west east} ? $y : $x}]
+            lappend pins [list $edge $along [$bterm getName] [[$shape getTechLayer] getName] \
+                [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]]
+        }
+        set order [open $views/${top}_pins.csv w]
+        puts $order "edge,pin,layer,x_um,y_um"
+        foreach edge {west south east north} {
+            foreach pin [lsort -integer -index 1 [lmap pin $pins { if {[lindex $pin 0] eq $edge} { set pin } else continue }]] {
+                puts $order [join [list $edge {*}[lrange $pin 2 end]] ,]
+            }
+        }
+        close $order
         set step abstract
     }
     default { error "views: no step named $::env(VIEW_STEP)" }
