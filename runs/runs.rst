@@ -67,9 +67,19 @@ Runs
      - 3 (met1, one global routing cell)
      - 0
      - 476,920
+   * - 007
+     - 0894e1d
+     - whole sign-off PASS, record compared
+     - +0.255
+     - 0
+     - +0.077
+     - 3 (met1, one global routing cell)
+     - 0
+     - 476,920
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on. Each run that decided something has a record beside this
 table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
-(implant spacing) and 006 (signed off).
+(implant spacing), 006 (signed off) and 007 (signed off with the bench that
+catches every drawn mutant).
