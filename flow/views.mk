@@ -6,7 +6,7 @@ VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_ABSTRACT := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_pins.csv
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEW_ABSTRACT) $(VIEW_TIMING)
-VIEW_INPUTS := $(FINAL_DB) flow/views.tcl flow/constraints.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS)
+VIEW_INPUTS := $(FINAL_DB) flow/views.tcl flow/pin_side.tcl flow/constraints.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LIBS)
 run_view = VIEW_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(1) $(call run_pnr,flow/views.tcl,$(VIEWS_DIR)/logs/$(2).log) \
     || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$(2).log; exit 1; }; grep '^views:' $(VIEWS_DIR)/logs/$(2).log
 

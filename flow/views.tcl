@@ -68,17 +68,15 @@ switch $::env(VIEW_STEP) {
         # Signal pins by edge, in order along it: west and east from south to north, south and north from west to east.
         set block [ord::get_db_block]
         set dbu [$block getDefUnits]
-        set die [$block getDieArea]
+        source flow/pin_side.tcl
         set pins {}
         foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} continue
-            set box [lindex [$bterm getBPins] 0]
-            set shape [lindex [$box getBoxes] 0]
+            set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
             set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
             set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            set edges [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-                south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-            set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+            set edge [side_of $bterm]
+            if {$edge eq "inside"} { error "views: pin [$bterm getName] is not on the die's edge" }
             set along [expr {$edge in {west east} ? $y : $x}]
             lappend pins [list $edge $along [$bterm getName] [[$shape getTechLayer] getName] \
                 [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]]

@@ -129,15 +129,7 @@ result halos [expr {$intruders == 0}] "$intruders cells within $macro_halo um of
 
 # PINS
 # West: clocks, resets, estimate and register ports; east: read port in the northern half; south: test ports; north: none.
-proc side_of {bterm} {
-    set box [$bterm getBBox]
-    set die [[ord::get_db_block] getDieArea]
-    if {[$box xMin] <= [$die xMin]} { return west }
-    if {[$box xMax] >= [$die xMax]} { return east }
-    if {[$box yMin] <= [$die yMin]} { return south }
-    if {[$box yMax] >= [$die yMax]} { return north }
-    return inside
-}
+source flow/pin_side.tcl
 set wrong {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
