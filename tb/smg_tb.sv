@@ -971,6 +971,16 @@ module smg_tb;
     rst_core_n = 1'b1;
   endtask
 
+  // Core reset once the reader is well into a held set, which must count as an abort
+  task automatic core_reset_during_readout();
+    int aborts_before;
+    while (!(held && auto_pos >= 100))
+      @(core_slot_done);
+    aborts_before = aborts;
+    core_reset_assert();
+    `CHECK(aborts == aborts_before + 1, ("bench: the held set was not aborted"))
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     core_reset_assert();
     core_cycles(cycles);
@@ -1436,7 +1446,6 @@ module smg_tb;
   task automatic test_core_reset();
     smg_config_t cfg;
     int          first;
-    int          aborts_before;
     set_engine(1'b1, READ_BLOCKS, 0, 0, 2, 1'b0);
     source_gap_pct = 0;
 
@@ -1494,11 +1503,7 @@ module smg_tb;
     set_engine(1'b1, READ_BLOCKS, 50, 0, 2, 1'b0);
     send_set(random_taps());
     wait_published(3);
-    while (!(held && auto_pos >= 100))
-      @(core_slot_done);
-    aborts_before = aborts;
-    core_reset_assert();
-    `CHECK(aborts == aborts_before + 1, ("bench: the held set was not aborted"))
+    core_reset_during_readout();
     core_cycles(3);
     first = first_taps;
     push_set(random_taps());
@@ -1796,7 +1801,6 @@ module smg_tb;
   // Test mode with scan_en low: the resets follow their pins
   task automatic test_test_mode_reset();
     smg_config_t cfg;
-    int          aborts_before;
     logic [31:0] value;
     `CHECK(test_mode === 1'b1 && scan_en === 1'b0, ("bench: test_mode %b, scan_en %b", test_mode, scan_en))
     set_engine(1'b1, READ_BLOCKS, 30, 0, 2, 1'b0);
@@ -1810,11 +1814,7 @@ module smg_tb;
     wait_published(1);
 
     // Core reset during the read-out, held long enough to see the outputs stay low
-    while (!(held && auto_pos >= 100))
-      @(core_slot_done);
-    aborts_before = aborts;
-    core_reset_assert();
-    `CHECK(aborts == aborts_before + 1, ("bench: the held set was not aborted"))
+    core_reset_during_readout();
     core_cycles(20);
     core_reset_release();
     post_reset_accesses(4);
