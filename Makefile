@@ -214,6 +214,10 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	@for item in outline margin north_row utilization; do \
 	    grep -m 1 "FAIL $$item " $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no $$item failure"; exit 1; }; \
 	done
+	@mkdir -p $(CASES_DIR)/old_die_box
+	sed -f tests/cases/old_die_box.sed $(PLACE_DIR)/$(TOP).def > $(CASES_DIR)/old_die_box/$(TOP).def
+	$(call expect_failure,old_die_box,DEF=$(CASES_DIR)/old_die_box/$(TOP).def \
+	    $(call run_openroad,scripts/check_floorplan.tcl,$(CASES_DIR)/old_die_box/check.log),FAIL die )
 	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
 	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
 	$(call expect_failure,lane_limit,$(MAKE) -s bench-lanes SIM_CYCLE_LIMIT=3400 SIM_BUILD=$(CASES_DIR)/lane_limit,LANES=6: FIGURE cycles_per_set)

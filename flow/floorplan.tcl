@@ -12,8 +12,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# The core keeps its planned rows and sites; its corner snaps to the site and row grid about 10 um inside the die.
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+# The die's lower left corner is the origin. The core's corner is the first site and row step at least the margin inside
+# it, and the die ends the margin beyond the core's upper corner, so that LEF, DEF and GDS name one box.
+set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_lly [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_urx [expr {$core_llx + $core_sites * $site_width}]
+set core_ury [expr {$core_lly + $core_rows * $row_height}]
+initialize_floorplan -site $site -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]

@@ -32,6 +32,13 @@ set margins_ok 1
 foreach margin $margins { if {$margin < $core_margin || $margin > $core_margin + $row_height} { set margins_ok 0 } }
 result margin $margins_ok [format "die margins %s um" [lmap margin $margins { format %.2f $margin }]]
 
+# The die starts at the origin and ends the margin beyond the core's upper corner, so that every view names one box.
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set planned_box [list 0.0 0.0 [expr {[um [$core xMax]] + $core_margin}] [expr {[um [$core yMax]] + $core_margin}]]
+set die_ok 1
+foreach edge $die_box planned $planned_box { if {abs($edge - $planned) > 0.001} { set die_ok 0 } }
+result die $die_ok [format "die (%.2f %.2f) (%.2f %.2f), planned (%.2f %.2f) (%.2f %.2f)" {*}$die_box {*}$planned_box]
+
 # UTILIZATION
 # Standard cells without fill, taps and decap, plus macros, over the core.
 set cell_area 0

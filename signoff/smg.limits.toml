@@ -70,3 +70,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_set"
 max = 4600
+
+# Outline fixed at RTL freeze: 45% utilization at 1.6:1 gives a core of
+# 2,771.04 x 1,732.64 um; the die is the core plus at least 10 um on every
+# side, its lower left corner at the origin: at most 2,791.16 x 1,753.52 um.
+[[goal]]
+figure = "die_area_um2"
+min = 4891000
+max = 4894400
