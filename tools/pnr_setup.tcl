@@ -5,3 +5,6 @@ set_signoff_parts -noise_cures 0
 
 # The tree builder spends skew on timing unless a limit bounds it.
 set cts_options {-max_skew 0.3}
+
+# Before detailed routing, repair sizes every cell for slack and area. An ECO changes only the cells of failing paths.
+set eco_repair_options {-few_cells}
