@@ -251,6 +251,9 @@ clean-flow:
 # HAND-OFF VIEWS
 include flow/views.mk
 
+# I/O REVISION
+include eco/eco.mk
+
 # SIGN-OFF
 # Every result from a clean checkout, the project's own checks, then the whole sign-off run.
 .PHONY: signoff

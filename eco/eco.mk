@@ -1,0 +1,33 @@
+# I/O REVISION
+# The revision is a script on the base's final database. Its functional constraints are the base's with the revision's
+# budgets, patched into a copy.
+ECO_DIR := $(BUILD)/eco
+ECO_SDC_FUNC := $(ECO_DIR)/constraints/smg_func.sdc
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_DB := $(ECO_FINAL_DIR)/$(TOP).odb
+ECO_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
+
+.PHONY: eco eco-constraints
+
+eco-constraints: $(ECO_SDC_FUNC)
+
+$(ECO_SDC_FUNC): $(SDC_FILES) eco/smg_func.sdc.patch
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(SDC_FILES) $(@D)/
+	patch --quiet --no-backup-if-mismatch $@ eco/smg_func.sdc.patch
+
+$(eval $(call content_stamp,eco,$(PNR_VERSION),$(FINAL_DB) eco/smg_eco.tcl flow/npc_pairs.py $(ECO_SDC_FUNC) $(STAGE_COMMON),$(FINAL_DB) $(ECO_SDC_FUNC)))
+
+eco: $(ECO_GDS)
+
+$(ECO_DB): $(STAMPS)/eco.sha
+	@rm -rf $(ECO_FINAL_DIR) && mkdir -p $(ECO_FINAL_DIR)
+	BASE_DB=$(FINAL_DB) ECO_SDC_FUNC=$(ECO_SDC_FUNC) STAGE_DIR=$(ECO_FINAL_DIR) CELL_GDS=$(CELL_GDS) PYTHON_EXE=$(PYTHON_EXE) \
+	    $(call run_pnr,eco/smg_eco.tcl,$(ECO_FINAL_DIR)/eco.log) || { grep -E 'FAIL|ERROR' $(ECO_FINAL_DIR)/eco.log; exit 1; }
+	@grep '^eco:' $(ECO_FINAL_DIR)/eco.log
+
+$(ECO_GDS): $(ECO_DB) flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_FINAL_DIR)/$(TOP).def --top $(TOP) --out $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) > $(ECO_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+	@tail -3 $(ECO_FINAL_DIR)/gds.log

@@ -1,0 +1,95 @@
+include = "signoff/smg.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/smg.v"
+def = "build/eco/final/smg.def"
+gds = "build/eco/final/smg.gds"
+
+# MODES
+
+# The functional mode takes the revision's port budgets; the shift mode keeps the base's constraints.
+[[mode]]
+name = "func"
+sdc = ["build/eco/constraints/smg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smg_shift.sdc"]
+
+# FROZEN
+# The revision starts from the base's final database. Only the read port's pins move.
+[frozen]
+start = "build/flow/final/smg.def"
+keep = ["logic", "clock_tree", "outline", "pins", "pin_order", "placement"]
+layers = ["met5"]
+except = ["rd_en", "rd_addr*", "rd_release", "rd_data*", "rd_set_ready", "rd_set_codes*"]
+reason = "the I/O revision moves the read port's 50 pins to the north edge; no cell was added, resized or moved"
+
+# At most 5% of the base's standard cells may be added, resized or moved.
+[[goal]]
+figure = "eco_cell_share"
+value = "(cells_added + cells_resized + cells_moved) / 37889.0"
+max = 0.05
+
+# MACROS
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the register handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.we_hold", "u_cfg_bridge.addr_hold", "u_cfg_bridge.wdata_hold"]
+reason = "held write enable, address and data, loaded only while no request is open and read in clk_core once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "read data held by the core until the bridge has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronizers; rst_core_n also feeds the core-in-reset flag synchronizer in clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test mode hands the resets to their pins, past the synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode is held low in functional operation and only selects the reset source"
+
+# TIMING
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/wmask0[*]"]
+reason = "the SRAM views ask 0.04 ns of slew at the address and mask pins, which no cell of the kit drives; the SDC sets the cells' 1.5 ns there"
+
+# POWER
+# Each rail is fed at its block pins, the met5 strap ends on the west and east edges, which sign-off takes by default.
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
