@@ -7,7 +7,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_DB := $(ECO_FINAL_DIR)/$(TOP).odb
 ECO_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 
-.PHONY: eco eco-constraints
+.PHONY: eco eco-constraints eco-clock-report eco-checks
 
 eco-constraints: $(ECO_SDC_FUNC)
 
@@ -31,3 +31,11 @@ $(ECO_GDS): $(ECO_DB) flow/stream_gds.py
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) > $(ECO_FINAL_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
 	@tail -3 $(ECO_FINAL_DIR)/gds.log
+
+# CHECKS
+# The revision's clock report, then its own checks against the base, then their bad inputs.
+eco-clock-report: $(ECO_DB)
+	$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(ECO_FINAL_DIR)
+
+eco-checks: eco eco-clock-report
+	$(MAKE) --no-print-directory check-eco eco-bad-inputs
