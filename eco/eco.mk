@@ -7,7 +7,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_DB := $(ECO_FINAL_DIR)/$(TOP).odb
 ECO_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 
-.PHONY: eco eco-constraints eco-clock-report eco-checks
+.PHONY: eco eco-constraints eco-clock-report eco-checks eco-pictures
 
 eco-constraints: $(ECO_SDC_FUNC)
 
@@ -39,3 +39,18 @@ eco-clock-report: $(ECO_DB)
 
 eco-checks: eco eco-clock-report
 	$(MAKE) --no-print-directory check-eco eco-bad-inputs
+
+# PICTURES
+# The northeast corner of the base and of the revision.
+eco-pictures: $(ECO_FINAL_DIR)/northeast_base.png $(ECO_FINAL_DIR)/northeast_eco.png
+
+$(ECO_FINAL_DIR)/northeast_base.png: $(FINAL_DB) $(ECO_DB) eco/northeast_picture.tcl
+	DEF=$(FINAL_DIR)/$(TOP).def IMAGE=$@ $(call run_openroad,eco/northeast_picture.tcl,$(ECO_FINAL_DIR)/northeast_base.log)
+
+$(ECO_FINAL_DIR)/northeast_eco.png: $(ECO_DB) eco/northeast_picture.tcl
+	DEF=$(ECO_FINAL_DIR)/$(TOP).def IMAGE=$@ $(call run_openroad,eco/northeast_picture.tcl,$(ECO_FINAL_DIR)/northeast_eco.log)
+
+# HAND-OFF VIEWS
+# The revision's views, with the ECO script and the constraint patch for replaying it on the base.
+VIEW_EXTRA_smg_eco := eco/smg_eco.tcl eco/smg_func.sdc.patch
+$(eval $(call hand_off_views,smg_eco,$(ECO_DB),$(ECO_GDS),$(ECO_SDC_FUNC),constraints/smg_shift.sdc))

@@ -77,3 +77,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# VIEWS
+
+[[rebuilt]]
+committed = "views/smg/*.lef"
+built = "build/views/smg/*.lef"
+
+[[rebuilt]]
+committed = "views/smg/*.lib"
+built = "build/views/smg/*.lib"
+
+[[rebuilt]]
+committed = "views/smg/*.sdc"
+built = "build/views/smg/*.sdc"
+
+[[rebuilt]]
+committed = "views/smg/*.csv"
+built = "build/views/smg/*.csv"

@@ -93,3 +93,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# VIEWS
+
+[[rebuilt]]
+committed = "views/smg_eco/*.lef"
+built = "build/views/smg_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/smg_eco/*.lib"
+built = "build/views/smg_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/smg_eco/*.sdc"
+built = "build/views/smg_eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/smg_eco/*.csv"
+built = "build/views/smg_eco/*.csv"
