@@ -258,6 +258,6 @@ include flow/eco_checks.mk
 # SIGN-OFF
 # Every result from a clean checkout, the project's own checks, then the whole sign-off run.
 .PHONY: signoff
-signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift views eco-checks
+signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift views eco-checks views-smg_eco
 	signoff run signoff/smg.toml
 	signoff run signoff/smg_eco.toml
