@@ -86,7 +86,8 @@ First review
      - major
      - The I/O revision's constraints state 6.1 ns and 6.7 ns, and a short own
        check fails unless they state at least those budgets.
-     - own check of the I/O revision's constraints (with the I/O revision)
+     - budgets item of make check-eco, in CI; it fails on the base's constraints
+       (make eco-bad-inputs)
    * - 9
      - Clock insertion from the southwest pin to the northeast read port, about
        4.1 mm of wire at the slow corner: repeaters every 0.5 mm give about

@@ -7,19 +7,33 @@ It holds eight SRAM macros, runs its core on clk_core at 81.92 MHz and its
 register port on clk_cfg at 40 MHz, and has 168 signal pins and one supply
 pair. Its behaviour at the ports is given in the interface specification.
 
-The views are written by ``make views`` from the routed layout that the flow
-builds; run 006 signed that layout off (the run records). The items under Open
-items below apply to them.
+The block ships in two revisions with the same cell name, smg. The base has
+the read port on the east edge. The I/O revision (smg_eco) moves the read
+port's 50 pins to the north edge, for a top floorplan that places the
+factorization engine north of the block, and takes larger budgets there. It
+is the base's routed layout with those pins moved and their nets routed again
+(section I/O revision). Everything below applies to both unless that section
+says otherwise. Run 008 signed the base off and run 009 the revision (the run
+records).
 
 Hand-off views
 --------------
 
-``make views`` writes the views into build/views/ from the routed database of
-the flow's final stage. Each timing corner is written in a session of its own,
-because with both corners loaded the fast model would take the slow corner's
-clock-to-output and hide hold misses at the top. The target also checks that
-each view is present and not empty, and that every port of a timing model has
-an arc, test_mode aside, which the functional mode holds at 0.
+``make views`` writes the base's views into build/views/smg/ from the routed
+database of the flow's final stage, and ``make views-smg_eco`` the revision's
+into build/views/smg_eco/. Each timing corner is written in a session of its
+own, because with both corners loaded the fast model would take the slow
+corner's clock-to-output and hide hold misses at the top. The target checks
+that each view is present and not empty, that every port of a timing model has
+an arc (test_mode aside, which the functional mode holds at 0), and compares
+every port arc of each model with the block's own timing at that corner
+(section Port timing).
+
+The LEF, the Liberty models, the pin order and both SDC files are also
+committed under views/smg/ and views/smg_eco/. Sign-off rebuilds them and
+fails when they differ. The GDS, netlist and SPEF stay in the build folder.
+Each revision's MANIFEST gives every hand-off file's SHA-256, its size and the
+commit that built it.
 
 ========================= =====================================================
 file                      contents and use
@@ -31,15 +45,20 @@ smg.lef                   abstract with outline, pins, supply pins and
 smg.v                     routed netlist with the scan chains stitched, without
                           fill cells and supply pins, for simulation and flat
                           timing
-smg.sdc                   the functional mode's constraints, port budgets
-                          referred to registers chosen on the slow corner's
-                          parasitics, for flat timing with smg.v and a SPEF
+smg_func.sdc,             constraints of the functional and the scan shift
+smg_shift.sdc             mode, port budgets referred to registers chosen on
+                          the slow corner's parasitics, for flat timing with
+                          smg.v and a SPEF
 smg_pins.csv              pin order: each signal pin's edge, layer and centre,
                           by edge and in order along it
 smg_ss_100C_1v60.lib,     timing models of the functional mode, one a corner,
 smg_ff_n40C_1v95.lib      for timing the top with the block as one cell
 smg_ss_100C_1v60.spef,    parasitics extracted with the kit's maximum and
 smg_ff_n40C_1v95.spef     minimum rules, for flat timing
+smg_eco.tcl,              the revision only: the ECO script and the patch that
+smg_func.sdc.patch        gives the base's functional constraints the
+                          revision's budgets, to replay it on the base
+MANIFEST                  checksums and the commit
 ========================= =====================================================
 
 The GDS carries the pin shapes on the drawing datatype as well as the pin
@@ -53,18 +72,15 @@ Outline
 item                                width (um) height (um) area (um2)
 =================================== ========== =========== ===========
 core, 6,024 sites x 637 rows        2,771.04   1,732.64    4,801,215
-die, core plus 10 um on every side  2,791.04   1,752.64    4,891,688
+die, core plus at least 10 um       2,791.16   1,753.52    4,894,355
 =================================== ========== =========== ===========
 
-The die's lower left corner lies at (0.12, 0.88) um in the layout's
-coordinates, and the core's at (10.12, 10.88) um, on the 0.46 um site and
-2.72 um row grid counted from (0, 0). The LEF has no ORIGIN statement, which leaves
-its origin at the layout's (0, 0), and it states ``FOREIGN smg 0 0`` and
-``SIZE 2791.16 BY 1753.52``. Its box therefore reaches from (0, 0) to the die's
-upper right corner and includes a strip 0.12 um wide on the west and 0.88 um
-high on the south that lies outside the die. Pins, obstructions and the GDS
-share this frame. Note that a top which abuts or spaces the block by its LEF
-size has to allow for these strips.
+The die runs from (0, 0) to (2,791.16, 1,753.52) um. The DEF's DIEAREA, the
+GDS cell's extent and the LEF (no ORIGIN statement, so its origin is (0, 0),
+and ``SIZE 2791.16 BY 1753.52``) all give this box. The core's lower
+left corner lies at (10.12, 10.88) um, the first site and row step at least
+10 um from the origin, and its upper right corner 10 um inside the die's. The
+west and south margins are therefore 10.12 and 10.88 um.
 
 The LEF blocks nwell, pwell, li1 and met1 to met5 over the whole die, so the
 top routes nothing across the block.
@@ -72,25 +88,27 @@ top routes nothing across the block.
 Pins
 ----
 
-Signal pins are 4.08 um apart and are placed by interface, in the order of
-the flow's pin settings, buses from bit 0 upwards. Positions are pin centres
-in the LEF's frame. The met3 pins are 0.8 x 0.3 um at the west and east edges,
-the met2 pins 0.14 x 0.49 um at the south edge.
+Signal pins are placed by interface, in the order of the flow's pin settings,
+buses from bit 0 upwards, about 4.1 um apart on the routing tracks. Positions
+are pin centres. The met3 pins are 0.8 x 0.3 um at the west and east edges,
+the met2 pins 0.14 x 0.49 um at the south and north edges. The table gives the
+base. The revision keeps every pin but the read port's, which it moves to the
+north edge (section I/O revision).
 
 =============== ===== ================= ==================== ======================================
 edge            layer group             first to last (um)   pins, in order
 =============== ===== ================= ==================== ======================================
-west, upwards   met3  clocks and resets y 22.98 to 35.22     clk_core, clk_cfg, rst_core_n,
+west, upwards   met3  clocks and resets y 22.78 to 35.02     clk_core, clk_cfg, rst_core_n,
                                                              rst_cfg_n
-west            met3  estimate stream   y 70.58 to 160.34    est_valid, est_data[0] to [19],
+west            met3  estimate stream   y 71.06 to 160.82    est_valid, est_data[0] to [19],
                                                              est_last, est_ready
-west            met3  register port     y 190.94 to 484.70   cfg_req, cfg_we, cfg_addr[0] to [5],
+west            met3  register port     y 190.74 to 484.50   cfg_req, cfg_we, cfg_addr[0] to [5],
                                                              cfg_wdata[0] to [31], cfg_ack,
                                                              cfg_rdata[0] to [31]
-east, downwards met3  read port         y 1,723.66 to        rd_en, rd_addr[0] to [9], rd_release,
-                                        1,523.74             rd_data[0] to [31], rd_set_ready,
+east, downwards met3  read port         y 1,723.46 to        rd_en, rd_addr[0] to [9], rd_release,
+                                        1,523.54             rd_data[0] to [31], rd_set_ready,
                                                              rd_set_codes[0] to [4]
-south           met2  test              x 50.03 to 2,514.25  test_mode, scan_en, then each chain's
+south           met2  test              x 49.91 to 2,514.13  test_mode, scan_en, then each chain's
                                                              scan_in and scan_out side by side
                                                              (see Test)
 =============== ===== ================= ==================== ======================================
@@ -98,10 +116,8 @@ south           met2  test              x 50.03 to 2,514.25  test_mode, scan_en,
 Both clock pins sit at the southwest corner, where the clock trees start, and
 the top should bring its clocks in there.
 
-The north edge has no pins. The last 235 um of it, at the northeast corner,
-are kept free for the I/O revision, which moves the read port's pins there
-(the plan, section Floorplan). On the current outline 265 um are free at that
-corner. The top's routing to the read port will change with that revision.
+In the base the north edge has no pins. Its last 265 um, at the northeast
+corner, are free for the revision's read port.
 
 Power
 -----
@@ -130,7 +146,7 @@ The specification allows a static drop of 3% a rail (54 mV). The grid was
 planned at 49 mA, with each SRAM counted at 6 mW and the logic at 40 mW. The
 middle of a strap then drops about 5 mV under an even load and 16 mV if the
 bank row's current all met mid-die (the plan, section Power grid). Sign-off's
-static analysis in run 006 gave 0.44% (7.95 mV) at 112.4 mW, with ideal sources
+static analysis in run 008 gave 0.43% (7.75 mV) at 112.1 mW, with ideal sources
 at the strap ends. The drop of the top's grid up to the strap ends comes on
 top of that.
 
@@ -154,20 +170,21 @@ with two flops on each side and bounds at 10 ns. The top needs no phase or
 frequency relation between the two clocks.
 
 Insertion and skew from the project's clock report (``make clock-report``) on
-the routed layout of run 004, at ss_100C_1v60 with the block's derates and
-the kit's maximum RC rules, SRAM clock pins included:
+the routed layout of run 008, at ss_100C_1v60 with the block's derates and
+the kit's maximum RC rules, SRAM clock pins included. The revision's tree is
+the base's, and its clock report gives the same figures.
 
 ======== ===== =================== ================== =========
 clock    sinks mean insertion (ns) max insertion (ns) skew (ns)
 ======== ===== =================== ================== =========
-clk_core 8,589 2.927               3.158              0.508
-clk_cfg  119   0.881               0.885              0.007
+clk_core 8,589 2.998               3.214              0.510
+clk_cfg  119   0.897               0.900              0.008
 ======== ===== =================== ================== =========
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew. The timing models give
-the tree's latency at the clock pins without derate and without a driver. At
-ss_100C_1v60 with an ideal edge that is 2.35 to 2.86 ns (rising) for clk_core
-and 0.59 to 0.60 ns for clk_cfg.
+the tree's latency at the clock pins, derated and without a driver. At
+ss_100C_1v60 with the sharpest input edge that is 2.22 ns (early) to 3.01 ns
+(late) for clk_core and 0.56 to 0.63 ns for clk_cfg.
 
 Each reset is active low, asserted asynchronously and released through a
 two-flop synchronizer in its own clock. rst_core_n also feeds the
@@ -177,7 +194,8 @@ means:
 - In functional operation the resets need no timing against either clock at
   the pins. Inside, assertion reaches the registers within 10 ns of the pin.
 - The models show rst_core_n with setup checks against both clocks and
-  rst_cfg_n against clk_cfg. The top should time them as asynchronous inputs.
+  rst_cfg_n against clk_cfg. The top should time them as asynchronous inputs
+  (section Exceptions the models do not carry).
 - A core reset alone drops rd_set_ready without a release, and the downstream
   must treat that as an abort (the interface specification, section Resets).
 - With test_mode high the synchronizers are bypassed and the resets follow the
@@ -192,20 +210,22 @@ to its capturing register may take before the next edge. The minimum budgets
 are 0 ns. The block was timed with sky130_fd_sc_hd__buf_4 driving each input and
 20 fF on each output.
 
-================================== ======== ========== ===========
-interface                          clock    input (ns) output (ns)
-================================== ======== ========== ===========
-estimate stream                    clk_core 4.9        4.9
-read port                          clk_core 5.5        4.9
-register port                      clk_cfg  12.0       12.0
-scan_en, test_mode, chains 0 to 6  clk_core 3.66 (30%) 3.66 (30%)
-chain 7                            clk_cfg  7.5 (30%)  7.5 (30%)
-================================== ======== ========== ===========
+================================== ======== ========== =========== ========== ===========
+interface                          clock    base                   I/O revision
+---------------------------------- -------- ---------------------- ----------------------
+\                                           input (ns) output (ns) input (ns) output (ns)
+================================== ======== ========== =========== ========== ===========
+estimate stream                    clk_core 4.9        4.9         6.1        4.9
+read port                          clk_core 5.5        4.9         6.1        6.7
+register port                      clk_cfg  12.0       12.0        12.0       12.0
+scan_en, test_mode, chains 0 to 6  clk_core 3.66 (30%) 3.66 (30%)  3.66 (30%) 3.66 (30%)
+chain 7                            clk_cfg  7.5 (30%)  7.5 (30%)   7.5 (30%)  7.5 (30%)
+================================== ======== ========== =========== ========== ===========
 
 In the shift mode scan_en and test_mode are held at 1, both clock pins carry
 the tester clock at 40 ns (25 MHz), and each port has 30% of that period
-(12 ns) outside. The views cover the functional mode only. Shift timing at the
-top is done flat or against the block's shift constraints.
+(12 ns) outside. The timing models cover the functional mode only. Shift
+timing at the top is done flat with smg_shift.sdc.
 
 The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. They hold as given where the top's registers at the other
@@ -217,22 +237,61 @@ inputs' hold values, about 1.9 ns at ss_100C_1v60 (est_valid).
 What integration must apply with the models:
 
 - The setup and hold values and the clock-to-output arcs are taken at the
-  clock pin and include the block's clock insertion (est_valid setup about
-  -1.5 ns, est_ready clock-to-output 4.24 ns at ss_100C_1v60). The top sets
-  no clock latency for the block's tree.
-- The clock-to-output arcs and clock tree latencies carry no on-chip variation
-  derate, so the top applies its own. The setup and hold values at the inputs
-  were written with the block's derates (5% on cells and nets, 10% on the
-  SRAMs) already in them.
-- The models leave out path exceptions given with -to or -through. At the
-  ports that is the 10 ns bound on scan_en to the clk_cfg registers, which the
-  models show as plain setup and hold checks against clk_cfg. The models may
-  be too tight there. The clock crossings inside are seen only in flat timing
-  with smg.sdc.
+  clock pin and include the block's clock insertion. The top sets no clock
+  latency for the block's tree.
+- Every arc carries the block's on-chip variation: 5% on cells and nets and
+  10% on the SRAMs, late on the late arcs and early on the early ones (the
+  groups with an sdf_cond), at both corners. The model writer derates only
+  the setup, hold, pulse width and period arcs, so the view step scales the
+  clock-to-output and clock tree tables by the ratio of derated to underated
+  arrival, measured at each arc (1.05 and 0.95 on every table). The top
+  therefore sets the block's cell derate to 1.0.
+- The model check compares every port arc of each model (660 at each corner)
+  with the block's own timing of that port at that corner: the final layout,
+  its extracted parasitics, the functional SDC without driving cells, zero
+  port delays and no clock uncertainty. Inputs are read at the first slew
+  point, outputs at the first slew and the pin's capacitance plus the SDC's
+  20 fF. Every arc lies within the 15 ps tolerance. The largest differences
+  are 4.7 ps (early rd_set_codes at ss_100C_1v60) and 2.0 ps (early rd_data at
+  ff_n40C_1v95).
 - The SRAMs have a typical view only, which serves both corners and is derated
   by 10% in the constraints. Paths through them are estimates at either
   corner.
 - No arc includes a driving cell, and the top times its own drivers.
+
+Exceptions the models do not carry
+----------------------------------
+
+The block bounds paths from three pins with exceptions that the models cannot
+hold, since the model writer leaves out -to and -through exceptions and also
+the max delay given with -from alone. The models show these pins with plain
+setup checks (and, for scan_en, hold checks) against the clock instead. The
+figures below come from the model check on the base's routed layout. It times
+the functional mode with the corner's parasitics and the block's derates,
+with zero input delay and clock latency ignored. Each figure is the worst path
+from the pin to its endpoints, including the endpoint's setup or recovery
+time.
+
+============ ========================== ============ ============ ============ ============
+pin          block's bound              inside, ss   outside, ss  inside, ff   outside, ff
+============ ========================== ============ ============ ============ ============
+rst_core_n   10 ns to every endpoint    1.201 ns     8.799 ns     0.448 ns     9.552 ns
+rst_cfg_n    10 ns to every endpoint    1.321 ns     8.679 ns     0.480 ns     9.520 ns
+scan_en      10 ns to clk_cfg registers 1.603 ns     8.397 ns     0.582 ns     9.418 ns
+============ ========================== ============ ============ ============ ============
+
+The top must apply the following:
+
+- Each reset pin is an asynchronous input. The top removes the models'
+  setup arcs on rst_core_n and rst_cfg_n, because the block releases the
+  resets through its own synchronizers, and brings an asserted reset to the
+  pin within the outside figure of the slow corner, with clock latency
+  ignored. The models have no hold arcs on the resets.
+- The top replaces the models' setup and hold arcs from scan_en to clk_cfg by
+  a maximum delay of 8.397 ns to the pin, with clock latency ignored, and no
+  hold check. Its arcs against clk_core stand as given.
+- The clock crossings inside the block are seen only in flat timing with
+  smg_func.sdc.
 
 Test
 ----
@@ -245,31 +304,61 @@ enable. test_mode hands the resets to their pins. In functional operation
 both are held low, and scan_out shows the last flop of each chain.
 
 The flop counts below are from the flow's stitching report (the place stage's
-reports/scan_chains.txt under the build folder) of run 004. Positions are x of
+reports/scan_chains.txt under the build folder) of run 008. Positions are x of
 the pin centres on the south edge.
 
 ===== ======== ============== =============== =====
 chain clock    scan_in x (um) scan_out x (um) flops
 ===== ======== ============== =============== =====
-0     clk_core 410.21         414.35          1,226
-1     clk_core 760.27         763.95          1,225
-2     clk_core 1,110.33       1,114.01        1,225
-3     clk_core 1,459.93       1,464.07        1,226
-4     clk_core 1,809.99       1,814.13        1,225
-5     clk_core 2,160.05       2,164.19        1,225
-6     clk_core 2,510.11       2,514.25        1,225
-7     clk_cfg  90.05          94.19           119
+0     clk_core 410.09         414.23          1,226
+1     clk_core 760.15         764.29          1,225
+2     clk_core 1,110.21       1,114.35        1,225
+3     clk_core 1,460.27       1,463.95        1,226
+4     clk_core 1,810.33       1,814.01        1,225
+5     clk_core 2,159.93       2,164.07        1,225
+6     clk_core 2,509.99       2,514.13        1,225
+7     clk_cfg  89.93          94.07           119
 ===== ======== ============== =============== =====
 
-test_mode is at x 50.03 um and scan_en at 54.17 um.
+test_mode is at x 49.91 um and scan_en at 54.05 um.
+
+I/O revision
+------------
+
+The revision is ``eco/smg_eco.tcl`` run on the base's final database (``make
+eco``). It moves the read port's 50 pins to the north edge and routes only
+their nets again. The clock tree, the macros, the power grid, every other pin
+and the logic are the base's. On the signed-off base it needed no repair: no
+cell was added, resized or moved, and 51 nets were routed again.
+
+The read port's pins lie on met2 at the north edge, 4.14 um apart, in the
+order in which they ran southward on the east edge, now westward from the
+northeast corner:
+
+===== ===== ================ ======================================
+edge  layer first to last    pins, in order
+===== ===== ================ ======================================
+north met2  x 2,771.27 to    rd_en, rd_addr[0] to [9], rd_release,
+            2,568.41         rd_data[0] to [31], rd_set_ready,
+                             rd_set_codes[0] to [4]
+===== ===== ================ ======================================
+
+The east edge then has no pins. For the top's routing this means:
+
+- The read port's bus leaves the block northward over a 203 um stretch ending
+  20 um from the northeast corner, instead of eastward over 200 um of the east
+  edge. The top's channel to the factorization engine runs north of the block.
+- No register stage was added. Read data still returns within 4 cycles of the
+  address, as the interface specification states.
+- The revision's budgets (section Port timing) leave the top 6.1 ns for the
+  read address and the estimate stream and 6.7 ns for read data. Inside, at
+  ss_100C_1v60 with sign-off's parasitics of run 009, the read port's outputs
+  keep 2.93 ns of slack against them (rd_set_codes[3]), its inputs 3.53 ns
+  (rd_addr[4]) and the estimate inputs 3.30 ns (est_data[0]).
 
 Open items
 ----------
 
-- The I/O revision has not been started. It moves the read port's pins to the
-  north edge and brings larger budgets with it (6.1 ns and 6.7 ns; the design
-  review, finding 8).
-- Views. The models cover the functional mode at two corners, carry no derate
-  on their clock-to-output arcs, leave out exceptions given with -to or
-  -through, and rest on typical SRAM views.
-- The die's lower left corner is not at the origin (section Outline).
+- The timing models rest on typical SRAM views.
+- The reset and scan_en bounds are given above for the top to apply, not in
+  the models.

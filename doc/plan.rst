@@ -294,13 +294,17 @@ plus macros over the core, and 1.6:1:
      - 2,771.04
      - 1,732.64
      - 4,801,215
-   * - die, core plus 10 um on every side
-     - 2,791.04
-     - 1,752.64
-     - 4,891,688
+   * - die, core plus at least 10 um on every side
+     - 2,791.16
+     - 1,753.52
+     - 4,894,355
 
-The die's lower left corner lies at (0.12, 0.88) um in the layout's
-coordinates, where the core's corner snaps to the site and row grid.
+The die's lower left corner is the origin, so that the DEF, LEF and GDS name
+one box. The core's corner is the first site and row step at least 10 um
+inside it, (10.12, 10.88) um, and the die ends 10 um beyond the core's upper
+corner. The first layouts (runs 001 to 007) had the die's corner at
+(0.12, 0.88) um instead, where the core's corner snapped to the grid; run 008
+moved it to the origin.
 
 Macros, all R0 with port 0 facing the logic:
 
@@ -364,7 +368,9 @@ The project's clock report (``make clock-report``) gives insertion and skew
 per domain at the slow corner, with derates, on the routed layout extracted
 with the kit's maximum rules, SRAM clock pins included. The limits are 3.5 ns
 and 0.6 ns. Run 004 read 3.158 ns max insertion and 0.508 ns skew for
-clk_core, 0.885 ns and 0.007 ns for clk_cfg.
+clk_core, 0.885 ns and 0.007 ns for clk_cfg. Run 008, placed again once the
+die's corner moved to the origin, reads 3.214 ns and 0.510 ns, and 0.900 ns and
+0.008 ns.
 
 The hand placing is tuned to the frozen outline and placement: a change of
 the netlist that moved the north band's registers (run 004, trial of a cell
@@ -382,3 +388,43 @@ each synchronizer's two stages kept together in order, so that no chain ends
 on a first stage. The clock gates' test enable is scan_en; test_mode hands
 the resets to their pins. ``make scan-shift`` flushes a random pattern
 through every chain of the routed netlist.
+
+I/O revision
+------------
+
+The revision moves the read port to the north edge, for a top that places the
+factorization engine north of the block, and keeps everything else. It is a
+script on the base's final routed database (``eco/smg_eco.tcl``), not a new
+implementation, so that the clock tree, the macros, the power grid, the other
+pins and the logic stay exactly the base's:
+
+- The 50 read-port pins go to met2 on the north edge, 4.14 um apart (nine met2
+  tracks), rd_en 20 um from the northeast corner as it was on the east edge,
+  then westward in the base's north-to-south order. They span 203 um of the
+  265 um kept free there.
+- Only the moved pins' nets lose their wires and are routed again, globally
+  and then in detail. Every other cell is locked around legalization and
+  routing, so that only cells the script adds or resizes can move.
+- Timing, slew and capacitance are judged on the global routes against the
+  revision's budgets. Repair runs only on a violation and changes only the
+  cells of failing paths. An antenna violation gets diodes and another
+  routing pass.
+- Every pair of neighbours whose nitride poly cut shapes break npc.2 is found
+  from the cells' layouts (``flow/npc_pairs.py``), and the changed cell, or
+  else the later one of the pair, is moved a site away.
+
+The budgets rise from 5.5 to 6.1 ns at the read address and the estimate
+stream and from 4.9 to 6.7 ns at read data. The read port sits at the
+northeast corner under its region guide, so the north pins are no further
+from its registers than the east ones were, and the base's read port had
+4.4 ns of slack at its ports. The read data path keeps its register count, so
+read data still returns within 4 cycles.
+
+The revision's own checks (``make eco-checks``) hold what the requirements
+freeze, beside sign-off's [frozen] comparison: the revision's SDC states at
+least 6.1, 6.7 and 6.1 ns on every pin of those groups, the read pins lie on
+the north edge in the base's order and every other pin equals the base's, the
+supply nets' wires and vias equal the base's, at most 5% of the base's
+standard cells are added, resized or moved, and both clocks' insertion and
+skew lie within 5 ps of the base's.
+

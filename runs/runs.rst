@@ -76,10 +76,29 @@ Runs
      - 3 (met1, one global routing cell)
      - 0
      - 476,920
+   * - 008
+     - 4ff15e5
+     - die at the origin, placed again; whole sign-off PASS, figures recorded
+     - +0.255
+     - 0
+     - +0.073
+     - 2 (two global routing cell edges)
+     - 0
+     - 475,895
+   * - 009
+     - 4ff15e5
+     - I/O revision by ECO on run 008; whole sign-off PASS, figures recorded
+     - +0.255
+     - 0
+     - +0.073
+     - not reported by the incremental route
+     - 0
+     - 475,895
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on. Each run that decided something has a record beside this
 table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
-(implant spacing), 006 (signed off) and 007 (signed off with the bench that
-catches every drawn mutant).
+(implant spacing), 006 (signed off), 007 (signed off with the bench that
+catches every drawn mutant), 008 (die at the origin) and 009 (the I/O
+revision).

@@ -1,15 +1,30 @@
 name,figure,value
 smg,bench_cycles_per_set,2704
-smg,cell_area_um2,476920
+smg,cell_area_um2,475895
 smg,core_area_um2,4.80121e+06
-smg,die_area_um2,4.89169e+06
-smg,excepted_endpoints,3404
+smg,die_area_um2,4.89435e+06
+smg,excepted_endpoints,3376
 smg,exceptions,15
-smg,hold_slack_ns,0.077498
+smg,hold_slack_ns,0.07274
 smg,max_delays_ns,10
 smg,period_ns,12.207
-smg,power_mw,112.423
-smg,setup_slack_ns,0.255198
+smg,power_mw,112.138
+smg,setup_slack_ns,0.254784
 smg,synth_cells,33111
-smg,timed_endpoints,49345
-smg,wire_length_um,2.3887e+06
+smg,timed_endpoints,49321
+smg,wire_length_um,2.38521e+06
+smg_eco,bench_cycles_per_set,2704
+smg_eco,cell_area_um2,475895
+smg_eco,core_area_um2,4.80121e+06
+smg_eco,die_area_um2,4.89435e+06
+smg_eco,eco_cell_share,0
+smg_eco,excepted_endpoints,3376
+smg_eco,exceptions,23
+smg_eco,hold_slack_ns,0.07274
+smg_eco,max_delays_ns,10
+smg_eco,period_ns,12.207
+smg_eco,power_mw,112.135
+smg_eco,setup_slack_ns,0.254784
+smg_eco,synth_cells,33111
+smg_eco,timed_endpoints,49321
+smg_eco,wire_length_um,2.38565e+06
