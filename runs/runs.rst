@@ -94,11 +94,20 @@ Runs
      - not reported by the incremental route
      - 0
      - 475,895
+   * - 010
+     - 378d91d
+     - release bars of both revisions on runs 008 and 009: SIGNOFF PASS twice
+     - +0.255
+     - 0
+     - +0.073
+     - as runs 008 and 009
+     - 0
+     - 475,895
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on. Each run that decided something has a record beside this
 table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
 (implant spacing), 006 (signed off), 007 (signed off with the bench that
-catches every drawn mutant), 008 (die at the origin) and 009 (the I/O
-revision).
+catches every drawn mutant), 008 (die at the origin), 009 (the I/O
+revision) and 010 (release 1.0).
