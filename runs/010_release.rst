@@ -41,3 +41,18 @@ other own checks of ``make signoff`` (bad inputs of the flow, equivalence of
 the placed netlist, bench at 6 and 7 lanes, four-state reset check, scan
 shift) ran in the CI script on a clean clone of 378d91d with an empty HOME:
 11 steps passed, none failed, in 7 min 50 s.
+
+``make signoff THREADS=8`` then ran from a clean clone of bd6b9d6 (the release
+commit plus this record) with an empty build folder, from synthesis on, in
+45 min. It built the same layouts (clock report clk_core 3.214 ns and
+0.510 ns, clk_cfg 0.900 ns and 0.008 ns), passed every own check and their
+bad inputs, and ended in SIGNOFF PASS for smg (31 passed) and smg_eco (32
+passed), each with its recorded figures compared:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+
