@@ -155,11 +155,16 @@ $(FINAL_DB): $(STAMPS)/final.sha
 # The cells' and SRAMs' layouts are merged under the final DEF, and pin shapes are copied to the drawing datatype.
 gds: $(FINAL_GDS)
 
+# stream_gds FOLDER: the GDS of FOLDER's DEF, with its log beside it
+define stream_gds
+	$(PYTHON_EXE) flow/stream_gds.py --def $(1)/$(TOP).def --top $(TOP) --out $(1)/$(TOP).gds --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) > $(1)/gds.log 2>&1 \
+	    || { tail -20 $(1)/gds.log; exit 1; }
+	@tail -3 $(1)/gds.log
+endef
+
 $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) > $(FINAL_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	@tail -3 $(FINAL_DIR)/gds.log
+	$(call stream_gds,$(FINAL_DIR))
 
 # PICTURES
 picture: $(PLACE_DIR)/$(TOP).png

@@ -27,10 +27,7 @@ $(ECO_DB): $(STAMPS)/eco.sha
 	@grep '^eco:' $(ECO_FINAL_DIR)/eco.log
 
 $(ECO_GDS): $(ECO_DB) flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_FINAL_DIR)/$(TOP).def --top $(TOP) --out $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) > $(ECO_FINAL_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
-	@tail -3 $(ECO_FINAL_DIR)/gds.log
+	$(call stream_gds,$(ECO_FINAL_DIR))
 
 # CHECKS
 # The revision's clock report, then its own checks against the base, then their bad inputs.
