@@ -29,16 +29,20 @@ set stack {}
 set table ""
 set values ""
 set number 0
+# A values list ends with ");", on its first line or a later one.
+proc end_table {} {
+    upvar #0 values values group group table table line line
+    if {![string match "*);" $line]} return
+    dict set group tables $table [lmap row [regexp -all -inline {"[^"]*"} $values] { split [string trim $row \"] , }]
+    set values ""
+}
+
 foreach line $lines {
     incr number
     set line [string trim $line]
     if {$values ne ""} {
         append values $line
-        if {[string match "*);" $line]} {
-            set rows [lmap row [regexp -all -inline {"[^"]*"} $values] { split [string trim $row \"] , }]
-            dict set group tables $table $rows
-            set values ""
-        }
+        end_table
         continue
     }
     if {$line eq "" || [regexp {^/\*.*\*/$} $line]} continue
@@ -96,11 +100,7 @@ foreach line $lines {
     if {[regexp {^values\s*\((.*)$} $line -> rest]} {
         if {"timing" ni $stack} { error "model_check: $model line $number has a table outside a timing group" }
         set values $rest
-        if {[string match "*);" $line]} {
-            set rows [lmap row [regexp -all -inline {"[^"]*"} $values] { split [string trim $row \"] , }]
-            dict set group tables $table $rows
-            set values ""
-        }
+        end_table
         continue
     }
     if {[regexp {^(\w+)\s*:\s*(.*);$} $line -> name value]} {
