@@ -113,8 +113,9 @@ Lane j computes column c0 + j.
   lag 1 group runs 30 cycles over s = 0..29 (a = s div 15, n = s mod 15).
 - Groups are issued back to back with no idle cycle.
 - Columns c >= K, and in lag 0 columns c < r do not occur (c0 = r) but columns
-  past K-1 do: those lanes compute on stale words and their results are not
-  written.
+  past K-1 do. Such a lane is idle for the group: the bank port that would
+  feed it is not enabled, its pipeline registers hold, and its results are
+  not written.
 
 Code k is stored in bank k mod 4 at word (k div 4) x 62 + a x 31 + n, taken
 modulo 256 for the address so that columns past 15 read a harmless word. A
@@ -123,6 +124,11 @@ c0 + ((b - c0) mod 4) on port 0 and that code plus 4 on port 1. Lane j takes
 its operand from port 0 (j < 4) or port 1 (j >= 4) of bank (c0 + j) mod 4.
 For lag 1 the lanes read sample n of their code and the broadcast carries
 sample n + 16 of b[r].
+
+A bank port is enabled for a read only when the lane it feeds exists and its
+column is below K: port 0 of bank b when code c0 + ((b - c0) mod 4) < K, port 1
+when that code plus 4 is below K and its lane, 4 + ((b - c0) mod 4), is below
+LANES. At LANES = 6, port 1 of two banks thus stays idle in every group.
 
 Broadcast: in the first lag 0 group of row r (c0 = r) the code r is lane 0's
 operand, read on port 0 of bank r mod 4. u_bcast captures it from that bank's
@@ -192,6 +198,17 @@ clear (first sample of a group loads the product into main and zero into edge)
 and the edge select (samples n >= 16 of a lag 0 group go to edge) as the only
 logic besides the adder. The result registers hold main and edge while the
 next group runs. The row writer adds main and edge outside the loop.
+
+Each lane also gets a live flag with its select at R+1: the sample is issued
+and the lane's column is below K. The lane delays the flag through its own
+stages, and each stage's flag enables the clock gate of the next stage's
+registers: the select register at R+2, the operand at R+3, the partial
+products at R+4, the product at R+5 and the accumulators at R+6. Every gate
+enable is thus a register output of the cycle before its edge. A lane that is
+not live holds every stage, so its multipliers see no new operand, and
+between sets and during a build the whole array holds. An idle lane's result
+registers still load on the last tag, with the sums of its last live group,
+and the row writer skips them as before.
 
 Row writer
 ----------
@@ -265,14 +282,35 @@ Clock gates (smg_clock_gate, a latch-based kit gate with a test enable tied to
 scan_en) gate the wide registers that load rarely: the tap store (one gate a
 tap) and the configuration copy, the pending codes (one gate a code) and the
 committed configuration, the broadcast store (one gate an entry), the response
-builder's datapath while no sample is in it, and the lane result registers.
+builder's datapath while no sample is in it, the lane result registers, and
+the five pipeline stages of each lane (see Gram pipeline).
+
+Every SRAM clock pin in use has a clock gate of its own inside the macro
+wrapper, enabled by the port's enable, which also drives the chip select.
+The SRAM views charge a fixed energy at every clock edge, selected or not, so
+an ungated pin costs the same whether the port is used or not. A port's
+enable is decoded from registers in the cycle before the access (the bank
+ports' enable registers at R-1, and the read port's registered address,
+enable and pair state at T+1 for the output buffers), so the gate's latch
+holds a settled value before the edge. An edge is passed exactly when the
+chip select is low, so the SRAM sees the same accesses as before and only
+the idle edges are removed. The output buffers' port 1 clock stays tied low.
+
+In scan shift the test enable opens every gate, SRAM clocks included. The
+SRAM then runs with whatever the scan flops put on its chip select, as it
+did with an ungated clock. In capture and in functional mode the gates follow
+their enables. A gate has no reset. Its enable comes from registers that reset
+low, so an asynchronous reset closes the gate from the next falling edge, and
+a clock pulse that is already high finishes whole.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d5edeb (the last change under rtl/). The first
-full pass (routed layout, GDS, whole sign-off, scan shift through every chain)
-called for no RTL change. From here on an RTL change needs a reason from a
+The RTL was frozen at commit 6d5edeb for release 1.0. The first full pass
+(routed layout, GDS, whole sign-off, scan shift through every chain) called
+for no RTL change. Release 1.1 changes the RTL for power only, with the sign-off
+power report of run 011 as the reason (see Power). The outline, the die and
+the macros stay those of release 1.0. An RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 Floorplan
@@ -347,22 +385,43 @@ script, not by the tree builder:
 
 - a root buffer at the pin and five hubs (one for the west block, four at
   the centre of the die), placed by hand;
-- eleven spokes placed by hand over the register groups: two in the west
-  block, three in the south band, five in the middle band and one for the
-  read port;
+- eleven spokes over the register groups: two in the west block, three in
+  the south band, five in the middle band and one for the read port;
 - under each spoke, taps over groups of up to 12 leaf drivers, and the leaf
-  drivers: leaf buffers over up to 14 registers, each clock gate (copied so
-  that each copy drives up to 6 registers), and a weak buffer beside each
-  SRAM clock pin. Every sink is five cells from the pin, with no clock gate
-  in series with a leaf buffer.
+  drivers: leaf buffers over up to 14 registers, and each clock gate (copied
+  so that each copy drives up to 6 registers), the SRAM clock gates among
+  them. Every sink is five cells from the pin, with no clock gate in series
+  with a leaf buffer.
 
-Leaf drivers go to the nearest spoke; a tap group of fewer than three leaf
+The spokes are placed from the placement, not by coordinates. Every leaf
+driver goes to the nearest spoke, each spoke moves to the centroid of the
+leaf drivers it serves, and this repeats until no driver changes spoke, from
+the planned positions as the first guess. A spoke thus stays over its
+registers when the placement moves. A tap group of fewer than three leaf
 drivers joins its nearest tap, since a single SRAM pin on a tap of its own ran
-0.3 ns ahead. The read port's spoke and the nearer west spoke take a weaker
-buffer, since with less load they ran ahead. After the tree, the constraints
-are read again (port budgets follow the tree's mean arrival) and timing is
-repaired; the tree's cells are not touched by repair. clk_cfg (119 registers
-by the west edge) gets a small tree from the tree builder.
+0.3 ns ahead.
+
+Buffers are sized by what they drive. The hubs and spokes drive long wires
+and keep the strongest clock buffer, the read port's spoke and the nearer
+west spoke a weaker one, since with less load they ran ahead. A tap drives
+up to 12 leaf drivers over at most 600 um of wire, and a leaf buffer up to 14
+registers over at most 150 um. In release 1.0 these were the 16x and 8x
+buffers, and they drew 9.7 mW of the 11.1 mW in clock buffers at run 011.
+Release 1.1 takes the 8x buffer for taps and the 4x for leaves. A smaller
+buffer spends less internal power and presents less input capacitance to the
+stage above, for about 0.1 ns more delay at each of the two stages at the
+slow corner, against 0.29 ns of insertion headroom at run 008. The clock
+report on each run decides it.
+
+A gate higher in the tree, over a whole lane or unit, would save more of the
+leaf stage, but it would put a sixth cell in series on those branches (about
+0.5 ns at the slow corner, first design review, row 9), so the gates stay
+leaf drivers.
+
+After the tree, the constraints are read again (port budgets follow the
+tree's mean arrival) and timing is repaired; the tree's cells are not touched
+by repair. clk_cfg (119 registers by the west edge) gets a small tree from
+the tree builder.
 
 The project's clock report (``make clock-report``) gives insertion and skew
 per domain at the slow corner, with derates, on the routed layout extracted
@@ -370,12 +429,65 @@ with the kit's maximum rules, SRAM clock pins included. The limits are 3.5 ns
 and 0.6 ns. Run 004 read 3.158 ns max insertion and 0.508 ns skew for
 clk_core, 0.885 ns and 0.007 ns for clk_cfg. Run 008, placed again once the
 die's corner moved to the origin, reads 3.214 ns and 0.510 ns, and 0.900 ns and
-0.008 ns.
+0.008 ns. With spokes at fixed coordinates, a change of the netlist that moved
+the north band's registers (run 004) had raised clk_core skew to 0.65 ns.
 
-The hand placing is tuned to the frozen outline and placement: a change of
-the netlist that moved the north band's registers (run 004, trial of a cell
-left out for a DRC rule) raised clk_core skew to 0.65 ns. Any later change
-that moves the placement has to be checked against the clock report.
+Power
+-----
+
+Sign-off measures power on the testbench's sustained workload (five sets of
+K = 16 back to back, 15,008 clk_core cycles) at the typical corner with
+extracted parasitics, and adds 6 mW for each SRAM macro. Release 1.0 drew
+112.14 mW (run 011, at release 1.0's layout); the target of release 1.1 is
+100 mW or less, with every other target held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class at run 011
+     - mW
+     - cells
+   * - SRAMs as assumed
+     - 48.00
+     - 8
+   * - SRAM views
+     - 20.49
+     - 8
+   * - flip-flops
+     - 15.82
+     - 8,696
+   * - clock buffers
+     - 11.11
+     - 473
+   * - combinational logic
+     - 8.92
+     - 24,714
+   * - repair buffers
+     - 5.32
+     - 2,805
+   * - clock gates
+     - 2.47
+     - 1,011
+
+The SRAM views charge 9.59 pJ (256 words) or 13.81 pJ (512 words) at every
+edge of a clock pin. In the workload the chip select of the output buffers is
+low in 10% to 16% of the cycles and that of the banks' ports in 82% to 90%.
+Gating each pin with its enable saves about 6.6 mW at the output buffers and
+1.8 mW at the banks, and idling the ports of columns past K-1 about 1.0 mW
+more. The lanes do useful work in 67% of the workload's lane cycles (16,112
+MACs a set against 8 lanes over 2,704 cycles, plus the gaps); a free-running
+lane register costs about 4 uW and a gated one 0.2 uW, so the live flags save
+about 2.5 mW in registers and some of the multipliers' switching. The smaller
+taps and leaf buffers save about 2.5 mW. Together about 14 mW, to about 98
+mW.
+
+The repair buffers (named rebuffer in the netlist) come almost all from the
+timing-driven global placement, which repairs the netlist twice under ideal
+clocks and keeps what it added (17,751 um2, 4.2% of the cell area, at run 008's
+placement); the repair after placement added only 154. Release 1.1 keeps the
+placement's repairs virtual, so they steer the placement without staying in
+the netlist, and the repair after the built tree buffers what the real clock
+arrivals need.
 
 Scan
 ----
