@@ -171,3 +171,95 @@ Second review
        code count of 1 to 16 is committed. A commit with any other count is
        ignored and reported in STATUS.
      - core_reset, est_last
+
+Power release review
+--------------------
+
+Release 1.1 gates the SRAM clocks and the lane stages and resizes the clock
+tree, so the changed plan was reviewed the same way, by a reviewer who had no
+part in it and got only the requirements and the changed plan. The reviewer
+worked the gate enables against the SRAM's setup at ss and hold at ff, the two
+fixed latencies, the first access after each reset and a reset in mid-traffic,
+scan shift and capture through the gated clocks, the mode changes, the lane
+flags for K = 1, 5, 9, 16 at LANES = 6, 7, 8, the tree's limits and the power
+estimate. All eight findings were taken into the plan before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The macros' control logic keeps a port's word line on while its clock
+       is low after an access, until an edge samples the chip select high. A
+       gated port stays open: at K = 16 and eight lanes the set's last group
+       reads word 231 on port 1 of every bank, and the next build writes word
+       231 through port 0 while that row is still open on port 1. A reset in
+       mid-Gram leaves ports open the same way, and the output buffers' unused
+       port 1 (clock tied low since release 1.0) keeps whatever select it
+       powered up with. No timing or sign-off check models the word line.
+     - critical
+     - Each SRAM gate also passes the edge after an access (enable or enable
+       of the cycle before) and every edge in reset, so each access is
+       followed by one edge with the chip select high. The output buffers'
+       port 1 gets a gate that passes edges only in reset.
+     - assertions port0_closing_edge, port1_closing_edge and reset_edges in
+       both macro wrappers, in every testbench run on RTL; seen to fail with
+       the closing edge removed (run 012)
+   * - 2
+     - Read literally, the plan put each lane's live flags inside the gated
+       stages. At K = 5 lane 4 goes idle with its flags held at 1, so four of
+       its five stages clock through the idle group and almost all of the
+       saving is lost.
+     - major
+     - The four flag flops run on the ungated clock and reset low, like the
+       tags. Only the stage registers sit behind the gates.
+     - the lane RTL; lane flop power by stage in run 012's power table
+   * - 3
+     - Smaller taps and leaves were argued on insertion only. From the views,
+       the branch types move apart by 0.08 to 0.10 ns, against 0.09 ns of skew
+       headroom at run 008.
+     - major
+     - The spoke cells are chosen per spoke by the tree script on global
+       routes, and the clock report decides each run. A run that failed the
+       skew limit (0.625 to 0.696 ns) was not taken.
+     - clock report of every run, run 012
+   * - 4
+     - The parts of the power estimate were off both ways: the output buffers
+       save 7.6 to 8.1 mW, not 6.6, idle ports 1.8 mW, not 1.0, and the new
+       gates cost about 0.95 mW, left out.
+     - minor
+     - The estimate in the plan was restated, and the figure that counts is
+       sign-off's power on the workload.
+     - sign-off power, runs 012 and 013
+   * - 5
+     - An idle lane's multipliers still follow the broadcast, which the lanes
+       share, so they switch in a Gram phase.
+     - minor
+     - The plan's text was corrected. The broadcast is not gated per lane.
+     - none needed
+   * - 6
+     - The gate enables named only the Gram reads and the read port, and the
+       edge labels mixed the register's edge with the macro's.
+     - minor
+     - The plan names every access (builder and row writer writes too) and
+       the edge of the enable register and of the macro.
+     - every testbench run; read latency checked by the release and
+       all_entries runs
+   * - 7
+     - The SRAM views are typical only, so the checks at the macro pins at ss
+       and ff are estimates, now with the gated clock in them.
+     - minor
+     - The plan marks them as estimates. Hold repair keeps 0.15 ns of margin
+       at every endpoint.
+     - sign-off hold at ff, run 013
+   * - 8
+     - The grid estimate assumed 40 mW of logic, where release 1.0 drew 64 mW
+       beside the SRAMs.
+     - minor
+     - The estimate takes release 1.0's measured 112 mW (62 mA): 6 and 18 mV.
+     - sign-off static IR, run 013

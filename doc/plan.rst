@@ -201,12 +201,14 @@ next group runs. The row writer adds main and edge outside the loop.
 
 Each lane also gets a live flag with its select at R+1: the sample is issued
 and the lane's column is below K. The lane delays the flag through its own
-stages, and each stage's flag enables the clock gate of the next stage's
+stages on four flops that run on the ungated clock and reset low like the
+tags, and each stage's flag enables the clock gate of the next stage's
 registers: the select register at R+2, the operand at R+3, the partial
 products at R+4, the product at R+5 and the accumulators at R+6. Every gate
 enable is thus a register output of the cycle before its edge. A lane that is
-not live holds every stage, so its multipliers see no new operand, and
-between sets and during a build the whole array holds. An idle lane's result
+not live holds every stage. Its multipliers still follow the broadcast side,
+which the lanes share, so they switch in a Gram phase and stand still only
+between sets and during a build. An idle lane's result
 registers still load on the last tag, with the sums of its last live group,
 and the row writer skips them as before.
 
@@ -285,23 +287,37 @@ committed configuration, the broadcast store (one gate an entry), the response
 builder's datapath while no sample is in it, the lane result registers, and
 the five pipeline stages of each lane (see Gram pipeline).
 
-Every SRAM clock pin in use has a clock gate of its own inside the macro
-wrapper, enabled by the port's enable, which also drives the chip select.
+Every SRAM clock pin has a clock gate of its own inside the macro wrapper.
 The SRAM views charge a fixed energy at every clock edge, selected or not, so
 an ungated pin costs the same whether the port is used or not. A port's
-enable is decoded from registers in the cycle before the access (the bank
-ports' enable registers at R-1, and the read port's registered address,
-enable and pair state at T+1 for the output buffers), so the gate's latch
-holds a settled value before the edge. An edge is passed exactly when the
-chip select is low, so the SRAM sees the same accesses as before and only
-the idle edges are removed. The output buffers' port 1 clock stays tied low.
+enable (write or read) also drives its chip select, and it is decoded from
+registers loaded at the edge before the access: the bank ports' enable
+registers at R-1, which hold the builder's writes and the Gram reads, and for
+the output buffers the row writer's write registers and the read port's
+registers loaded at T. The gate passes edge R, or T+1, so no access moves.
+
+A port of these macros keeps its word line on while its clock is low after
+an access, until an edge finds its chip select high. With a free-running
+clock the next edge closed it, but a gated port would stay open, and a build
+could then write a row that is open on the other port. So the gate's enable
+is the port's enable, or its enable of the cycle before, or the core's reset:
+each access is followed by one closing edge with the chip select high, and a
+reset closes every port. The output buffers' port 1 has its chip select tied
+high and gets edges only in reset, which clears whatever select it powered up
+with. Assertions in the wrapper check the closing edge and the reset edges.
 
 In scan shift the test enable opens every gate, SRAM clocks included. The
 SRAM then runs with whatever the scan flops put on its chip select, as it
 did with an ungated clock. In capture and in functional mode the gates follow
-their enables. A gate has no reset. Its enable comes from registers that reset
-low, so an asynchronous reset closes the gate from the next falling edge, and
-a clock pulse that is already high finishes whole.
+their enables. A gate has no reset. A lane or register gate's enable comes
+from registers that reset low, so an asynchronous reset closes it from the
+next falling edge, and a clock pulse that is already high finishes whole. An
+SRAM gate opens in reset, through the same latch.
+
+The SRAM views are typical only (1.8 V, 25 C), so every check at a macro pin,
+the gated clocks' included, is an estimate at the slow and fast corners. The
+hold repair keeps 0.15 ns of margin at every endpoint, the macro pins among
+them.
 
 RTL freeze
 ----------
@@ -372,9 +388,9 @@ met1 rails, met4 straps (1.6 um, 54.4 um pitch) up and met5 straps (1.6 um,
 27.2 um pitch) across, met5 over the macros joined to their met4 supply pins.
 The met5 straps end in the supply pins on the west and east edges, where the
 grid is fed. Fed only there, a rail carries its current sideways along 63
-straps: at 49 mA (eight SRAMs at 6 mW and 40 mW of logic at 1.8 V) a strap's
-middle drops about 5 mV under an even load and 16 mV if the bank row's current
-all met mid-die, against 54 mV (3%). Sign-off's static analysis at the
+straps. Release 1.0 drew 112 mW (62 mA at 1.8 V), at which a strap's middle
+drops about 6 mV under an even load and 18 mV if the bank row's current all
+met mid-die, against 54 mV (3%). Sign-off's static analysis at the
 workload's power is in the run records.
 
 Clock tree
