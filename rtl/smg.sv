@@ -76,6 +76,7 @@ module smg #(
   logic [79:0]        port0_data;
   logic [79:0]        port1_data;
   logic [2*LANES-1:0] lane_select;
+  logic [LANES-1:0]   lane_live;
   logic               tag_valid;
   logic               tag_first;
   logic               tag_edge;
@@ -247,6 +248,7 @@ module smg #(
     .port0_data      (port0_data),
     .port1_data      (port1_data),
     .lane_select     (lane_select),
+    .lane_live       (lane_live),
     .tag_valid       (tag_valid),
     .tag_first       (tag_first),
     .tag_edge        (tag_edge),
@@ -269,51 +271,59 @@ module smg #(
   // RESPONSE BANKS
   // Words hold I and Q in bits 19:0, and bits 31:20 are written as zero.
   smg_sram_256x32 u_resp_bank0 (
-    .clk    (clk_core),
-    .en0    (bank_en0[0]),
-    .we0    (bank_we0[0]),
-    .addr0  (bank_addr0[7:0]),
-    .wdata0 ({12'd0, bank_wdata0[19:0]}),
-    .rdata0 (bank_rdata0[0]),
-    .en1    (bank_en1[0]),
-    .addr1  (bank_addr1[7:0]),
-    .rdata1 (bank_rdata1[0])
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (bank_en0[0]),
+    .we0         (bank_we0[0]),
+    .addr0       (bank_addr0[7:0]),
+    .wdata0      ({12'd0, bank_wdata0[19:0]}),
+    .rdata0      (bank_rdata0[0]),
+    .en1         (bank_en1[0]),
+    .addr1       (bank_addr1[7:0]),
+    .rdata1      (bank_rdata1[0])
   );
 
   smg_sram_256x32 u_resp_bank1 (
-    .clk    (clk_core),
-    .en0    (bank_en0[1]),
-    .we0    (bank_we0[1]),
-    .addr0  (bank_addr0[15:8]),
-    .wdata0 ({12'd0, bank_wdata0[39:20]}),
-    .rdata0 (bank_rdata0[1]),
-    .en1    (bank_en1[1]),
-    .addr1  (bank_addr1[15:8]),
-    .rdata1 (bank_rdata1[1])
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (bank_en0[1]),
+    .we0         (bank_we0[1]),
+    .addr0       (bank_addr0[15:8]),
+    .wdata0      ({12'd0, bank_wdata0[39:20]}),
+    .rdata0      (bank_rdata0[1]),
+    .en1         (bank_en1[1]),
+    .addr1       (bank_addr1[15:8]),
+    .rdata1      (bank_rdata1[1])
   );
 
   smg_sram_256x32 u_resp_bank2 (
-    .clk    (clk_core),
-    .en0    (bank_en0[2]),
-    .we0    (bank_we0[2]),
-    .addr0  (bank_addr0[23:16]),
-    .wdata0 ({12'd0, bank_wdata0[59:40]}),
-    .rdata0 (bank_rdata0[2]),
-    .en1    (bank_en1[2]),
-    .addr1  (bank_addr1[23:16]),
-    .rdata1 (bank_rdata1[2])
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (bank_en0[2]),
+    .we0         (bank_we0[2]),
+    .addr0       (bank_addr0[23:16]),
+    .wdata0      ({12'd0, bank_wdata0[59:40]}),
+    .rdata0      (bank_rdata0[2]),
+    .en1         (bank_en1[2]),
+    .addr1       (bank_addr1[23:16]),
+    .rdata1      (bank_rdata1[2])
   );
 
   smg_sram_256x32 u_resp_bank3 (
-    .clk    (clk_core),
-    .en0    (bank_en0[3]),
-    .we0    (bank_we0[3]),
-    .addr0  (bank_addr0[31:24]),
-    .wdata0 ({12'd0, bank_wdata0[79:60]}),
-    .rdata0 (bank_rdata0[3]),
-    .en1    (bank_en1[3]),
-    .addr1  (bank_addr1[31:24]),
-    .rdata1 (bank_rdata1[3])
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (bank_en0[3]),
+    .we0         (bank_we0[3]),
+    .addr0       (bank_addr0[31:24]),
+    .wdata0      ({12'd0, bank_wdata0[79:60]}),
+    .rdata0      (bank_rdata0[3]),
+    .en1         (bank_en1[3]),
+    .addr1       (bank_addr1[31:24]),
+    .rdata1      (bank_rdata1[3])
   );
 
   // GRAM ARRAY
@@ -339,6 +349,7 @@ module smg #(
         .test_enable (scan_en),
         .port_data   (j < 4 ? port0_data : port1_data),
         .select      (lane_select[2*j +: 2]),
+        .live        (lane_live[j]),
         .bcast       (j < 4 ? bcast_south : bcast_north),
         .tag_valid   (tag_valid),
         .tag_first   (tag_first),
@@ -411,59 +422,67 @@ module smg #(
   );
 
   smg_sram_512x32 #(
-    .READ_PORT1 (1'b0)
+    .READ_PORT1  (1'b0)
   ) u_lag0_buf0 (
-    .clk    (clk_core),
-    .en0    (lag0_en[0]),
-    .we0    (lag0_we[0]),
-    .addr0  (lag0_addr0),
-    .wdata0 (lag0_wdata0),
-    .rdata0 (lag0_rdata0),
-    .en1    (1'b0),
-    .addr1  (9'd0),
-    .rdata1 ()
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (lag0_en[0]),
+    .we0         (lag0_we[0]),
+    .addr0       (lag0_addr0),
+    .wdata0      (lag0_wdata0),
+    .rdata0      (lag0_rdata0),
+    .en1         (1'b0),
+    .addr1       (9'd0),
+    .rdata1      ()
   );
 
   smg_sram_512x32 #(
-    .READ_PORT1 (1'b0)
+    .READ_PORT1  (1'b0)
   ) u_lag0_buf1 (
-    .clk    (clk_core),
-    .en0    (lag0_en[1]),
-    .we0    (lag0_we[1]),
-    .addr0  (lag0_addr1),
-    .wdata0 (lag0_wdata1),
-    .rdata0 (lag0_rdata1),
-    .en1    (1'b0),
-    .addr1  (9'd0),
-    .rdata1 ()
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (lag0_en[1]),
+    .we0         (lag0_we[1]),
+    .addr0       (lag0_addr1),
+    .wdata0      (lag0_wdata1),
+    .rdata0      (lag0_rdata1),
+    .en1         (1'b0),
+    .addr1       (9'd0),
+    .rdata1      ()
   );
 
   smg_sram_256x32 #(
-    .READ_PORT1 (1'b0)
+    .READ_PORT1  (1'b0)
   ) u_lag1_buf0 (
-    .clk    (clk_core),
-    .en0    (lag1_en[0]),
-    .we0    (lag1_we[0]),
-    .addr0  (lag1_addr0),
-    .wdata0 (lag1_wdata0),
-    .rdata0 (lag1_rdata0),
-    .en1    (1'b0),
-    .addr1  (8'd0),
-    .rdata1 ()
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (lag1_en[0]),
+    .we0         (lag1_we[0]),
+    .addr0       (lag1_addr0),
+    .wdata0      (lag1_wdata0),
+    .rdata0      (lag1_rdata0),
+    .en1         (1'b0),
+    .addr1       (8'd0),
+    .rdata1      ()
   );
 
   smg_sram_256x32 #(
-    .READ_PORT1 (1'b0)
+    .READ_PORT1  (1'b0)
   ) u_lag1_buf1 (
-    .clk    (clk_core),
-    .en0    (lag1_en[1]),
-    .we0    (lag1_we[1]),
-    .addr0  (lag1_addr1),
-    .wdata0 (lag1_wdata1),
-    .rdata0 (lag1_rdata1),
-    .en1    (1'b0),
-    .addr1  (8'd0),
-    .rdata1 ()
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .en0         (lag1_en[1]),
+    .we0         (lag1_we[1]),
+    .addr0       (lag1_addr1),
+    .wdata0      (lag1_wdata1),
+    .rdata0      (lag1_rdata1),
+    .en1         (1'b0),
+    .addr1       (8'd0),
+    .rdata1      ()
   );
 
 endmodule

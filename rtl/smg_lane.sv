@@ -5,6 +5,7 @@ module smg_lane (
   input  logic        test_enable,
   input  logic [79:0] port_data,      // read registers of the four banks on this lane's port side
   input  logic [1:0]  select,
+  input  logic        live,           // this lane's column is below K, with the select
   input  logic [19:0] bcast,
   input  logic        tag_valid,      // tags of the sample in the product stage
   input  logic        tag_first,
@@ -46,10 +47,74 @@ module smg_lane (
   logic signed [25:0] edge_add_i;
   logic signed [25:0] edge_add_q;
   logic               result_clk;
+  logic               live_operand;   // live flag of the sample in each stage
+  logic               live_terms;
+  logic               live_product;
+  logic               live_acc;
+  logic               select_clk;
+  logic               operand_clk;
+  logic               terms_clk;
+  logic               product_clk;
+  logic               acc_clk;
+
+  // STAGE CLOCK GATES
+  // A stage loads only for a sample of a live column, so an idle lane holds
+  // its operands and its multipliers stay still.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_operand <= 1'b0;
+      live_terms <= 1'b0;
+      live_product <= 1'b0;
+      live_acc <= 1'b0;
+    end else begin
+      live_operand <= live;
+      live_terms <= live_operand;
+      live_product <= live_terms;
+      live_acc <= live_product;
+    end
+  end
+
+  smg_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (live),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  smg_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (live_operand),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  smg_clock_gate u_terms_gate (
+    .clk         (clk),
+    .enable      (live_terms),
+    .test_enable (test_enable),
+    .gated_clk   (terms_clk)
+  );
+
+  smg_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (live_product),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  smg_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (live_acc),
+    .test_enable (test_enable),
+    .gated_clk   (acc_clk)
+  );
 
   // OPERAND
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     operand_select <= port_data[20*select +: 20];
+  end
+
+  always_ff @(posedge operand_clk) begin
     operand <= operand_select;
   end
 
@@ -61,7 +126,7 @@ module smg_lane (
   assign y_i = operand[19:10];
   assign y_q = operand[9:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge terms_clk) begin
     term_ii <= x_i * y_i;
     term_qq <= x_q * y_q;
     term_iq <= x_i * y_q;
@@ -69,7 +134,7 @@ module smg_lane (
   end
 
   // The conjugate of the broadcast operand is folded into these signs.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_re <= 20'(term_ii) + 20'(term_qq);
     product_im <= 20'(term_iq) - 20'(term_qi);
   end
@@ -107,7 +172,7 @@ module smg_lane (
   assign edge_add_i = take_edge ? 26'(product_re) : '0;
   assign edge_add_q = take_edge ? 26'(product_im) : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acc_clk) begin
     main_i <= main_base_i + main_add_i;
     main_q <= main_base_q + main_add_q;
     edge_i <= edge_base_i + edge_add_i;

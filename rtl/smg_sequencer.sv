@@ -24,6 +24,7 @@ module smg_sequencer #(
   output logic [79:0]        port0_data,
   output logic [79:0]        port1_data,
   output logic [2*LANES-1:0] lane_select,
+  output logic [LANES-1:0]   lane_live,      // the lane's column is below K, with its select
   output logic               tag_valid,
   output logic               tag_first,
   output logic               tag_edge,
@@ -82,6 +83,11 @@ module smg_sequencer #(
   logic            edge_sample;
   logic [3:0][7:0] read_addr0;
   logic [3:0][7:0] read_addr1;
+  logic [3:0]      port0_live;
+  logic [3:0]      port1_live;
+  logic [LANES-1:0] column_live;
+  logic [LANES-1:0] issue_live;
+  logic [LANES-1:0] read_live;
   logic            issue_capture;
   logic [1:0]      issue_bank;
   logic [5:0]      issue_index;
@@ -236,10 +242,13 @@ module smg_sequencer #(
 
   // BANK PORTS
   // Code k sits in bank k mod 4 at word (k div 4)*62 + a*31 + n, modulo 256.
+  // A port is only enabled for a lane that exists and has a column below K.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       read_addr0[b] = 8'(code_row[b]) * 8'd62 + 8'(offset);
       read_addr1[b] = 8'(code_row[b] + 3'd1) * 8'd62 + 8'(offset);
+      port0_live[b] = issuing && {code_row[b], 2'(b)} < count;
+      port1_live[b] = issuing && {code_row[b] + 3'd1, 2'(b)} < count && {1'b0, 2'(2'(b) - c0[1:0])} < 3'(LANES - 4);
     end
   end
 
@@ -249,9 +258,9 @@ module smg_sequencer #(
       bank_we0 <= 4'd0;
       bank_en1 <= 4'd0;
     end else begin
-      bank_en0 <= build_en | {4{issuing}};
+      bank_en0 <= build_en | port0_live;
       bank_we0 <= build_en;
-      bank_en1 <= {4{issuing}};
+      bank_en1 <= port1_live;
     end
   end
 
@@ -296,6 +305,12 @@ module smg_sequencer #(
   // In the first lag 0 group of a row (c0 = r), lane 0 reads code r on port 0
   // of bank r mod 4, and the broadcast captures that word. Other groups of the
   // row replay it, sample a*31 + n + 16 in lag 1.
+  always_comb begin
+    for (int j = 0; j < int'(LANES); j++) begin
+      column_live[j] = issuing && {1'b0, c0} + 5'(j) < count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_capture <= 1'b0;
@@ -310,6 +325,9 @@ module smg_sequencer #(
       bcast_bank <= 2'd0;
       bcast_index <= 6'd0;
       lane_select <= '0;
+      issue_live <= '0;
+      read_live <= '0;
+      lane_live <= '0;
     end else begin
       issue_capture <= issuing && !lag && c0 == row;
       issue_bank <= row[1:0];
@@ -325,6 +343,9 @@ module smg_sequencer #(
       for (int j = 0; j < int'(LANES); j++) begin
         lane_select[2*j +: 2] <= read_first_bank + 2'(j);
       end
+      issue_live <= column_live;
+      read_live <= issue_live;
+      lane_live <= read_live;
     end
   end
 
