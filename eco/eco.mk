@@ -11,10 +11,13 @@ ECO_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 
 eco-constraints: $(ECO_SDC_FUNC)
 
+# The copy reads the committed common file, so that both revisions count each crossing bound once.
 $(ECO_SDC_FUNC): $(SDC_FILES) eco/smg_func.sdc.patch
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)/
+	cp constraints/smg_func.sdc $(@D)/
 	patch --quiet --no-backup-if-mismatch $@ eco/smg_func.sdc.patch
+	sed -i -e 's@^source \[file join \[file dirname \[info script\]\] smg_common.sdc\]$$@source $(CURDIR)/constraints/smg_common.sdc@' $@
+	@grep -q '^source $(CURDIR)/constraints/smg_common.sdc$$' $@ || { echo "eco-constraints: common file not found in $@"; exit 1; }
 
 $(eval $(call content_stamp,eco,$(PNR_VERSION),$(FINAL_DB) eco/smg_eco.tcl flow/npc_pairs.py $(ECO_SDC_FUNC) $(STAGE_COMMON),$(FINAL_DB) $(ECO_SDC_FUNC)))
 

@@ -32,13 +32,10 @@ set tap_span [expr {round($tap_span * $dbu)}]
 set core_clock [[$block findBTerm clk_core] getNet]
 set registers {}
 set gates {}
-set macro_pins {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_pins $iterm
-    } elseif {[regexp {__sdlclkp_} $master]} {
+    if {[regexp {__sdlclkp_} $master]} {
         lappend gates $inst
     } elseif {[regexp {__sdf} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend registers $iterm
@@ -46,7 +43,7 @@ foreach iterm [$core_clock getITerms] {
         error "cts: clk_core reaches [$inst getName]/[[$iterm getMTerm] getName] of $master"
     }
 }
-puts "cts: clk_core reaches [llength $registers] registers, [llength $gates] clock gates and [llength $macro_pins] SRAM clock pins"
+puts "cts: clk_core reaches [llength $registers] registers and [llength $gates] clock gates"
 
 # GROUPS
 # Recursive halving along the longer side gives groups of about equal size, none over the count or wider than the span
@@ -138,40 +135,15 @@ foreach group [split_groups [lmap iterm $registers { list {*}[center_of $iterm] 
     incr leaves
 }
 
-# An SRAM clock pin gets a leaf buffer of its own beside it, so that it sits as deep in the tree as the registers. The
-# buffer is a weak one, since with one pin to drive it would run ahead of the others.
-foreach iterm $macro_pins {
-    lassign [center_of $iterm] x y
-    set name clock_leaf_$leaves
-    set leaf [new_cell $macro_leaf_buffer $name $x $y]
-    set net [new_clock_net $name]
-    [$leaf findITerm X] connect $net
-    move_pin $iterm $net
-    lappend leaf_drivers [list $x $y [$leaf findITerm A]]
-    incr leaves
-}
 puts "cts: $leaves leaf buffers, [llength $leaf_drivers] leaf drivers"
 
-# TRUNK
+# SPOKES
+# Each leaf driver goes to the nearest spoke and each spoke moves to the centroid of its drivers, from the planned
+# places, until no driver changes spoke. The spokes thus follow their registers when the placement moves.
 foreach {name driver x y} $clock_trunk {
-    set master [expr {[dict exists $trunk_cells $name] ? [dict get $trunk_cells $name] : $trunk_buffer}]
-    set buffer [new_cell $master clock_trunk_$name [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-    set net [new_clock_net clock_trunk_$name]
-    [$buffer findITerm X] connect $net
-    dict set trunk_nets $name $net
-    if {$driver eq "clk_core"} {
-        [$buffer findITerm A] connect $core_clock
-    } else {
-        [$buffer findITerm A] connect [dict get $trunk_nets $driver]
-    }
     if {[regexp {^spoke_} $name]} { dict set spokes $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] }
 }
-
-# TAPS
-# Leaf drivers go to the nearest spoke, and each spoke's drivers are grouped under taps. A group of fewer than the
-# least, such as one SRAM's alone, joins the nearest tap, since it ran 0.3 ns ahead on its own.
-foreach driver $leaf_drivers {
-    lassign $driver x y
+proc nearest_spoke {spokes x y} {
     set best ""
     dict for {spoke at} $spokes {
         set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
@@ -180,8 +152,47 @@ foreach driver $leaf_drivers {
             set best_distance $distance
         }
     }
-    dict lappend spoke_loads $best $driver
+    return $best
 }
+set assignment {}
+for {set round 1} {$round <= $spoke_rounds} {incr round} {
+    set previous $assignment
+    set assignment [lmap driver $leaf_drivers { nearest_spoke $spokes {*}[lrange $driver 0 1] }]
+    if {$assignment eq $previous} break
+    set spoke_loads {}
+    foreach driver $leaf_drivers spoke $assignment { dict lappend spoke_loads $spoke $driver }
+    dict for {spoke loads} $spoke_loads { dict set spokes $spoke [centroid $loads] }
+}
+if {$assignment ne $previous} { error "cts: spokes still moving after $spoke_rounds rounds" }
+if {[dict size $spoke_loads] != [dict size $spokes]} { error "cts: a spoke serves no leaf driver" }
+dict for {spoke at} $spokes {
+    puts [format "cts: %s at %.1f %.1f um, %d leaf drivers, after %d rounds" $spoke {*}[lmap value $at { expr {$value / double($dbu)} }] \
+        [llength [dict get $spoke_loads $spoke]] $round]
+}
+
+# TRUNK
+foreach {name driver x y} $clock_trunk {
+    set master $trunk_buffer
+    if {[dict exists $spokes $name]} {
+        lassign [dict get $spokes $name] x y
+    } else {
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+    }
+    set buffer [new_cell $master clock_trunk_$name $x $y]
+    set net [new_clock_net clock_trunk_$name]
+    [$buffer findITerm X] connect $net
+    dict set trunk_nets $name $net
+    if {$driver eq "clk_core"} {
+        [$buffer findITerm A] connect $core_clock
+    } else {
+        [$buffer findITerm A] connect [dict get $trunk_nets $driver]
+    }
+}
+
+# TAPS
+# Each spoke's drivers are grouped under taps. A group of fewer than the least, such as one SRAM's alone, joins the
+# nearest tap, since it ran 0.3 ns ahead on its own.
 set taps 0
 dict for {spoke loads} $spoke_loads {
     set groups {}
@@ -205,6 +216,7 @@ dict for {spoke loads} $spoke_loads {
         set net [new_clock_net clock_tap_$taps]
         [$tap findITerm X] connect $net
         [$tap findITerm A] connect [dict get $trunk_nets $spoke]
+        dict lappend spoke_taps $spoke [$tap getName]
         foreach item $group { move_pin [lindex $item 2] $net }
         incr taps
     }

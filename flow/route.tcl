@@ -28,6 +28,81 @@ estimate_parasitics -global_routing
 set setup_before [worst_slack -max -corner slow]
 set hold_before [worst_slack -min -corner fast]
 global_route -start_incremental
+
+# TAP AND SPOKE SIZES
+# Taps carry uneven groups and spokes uneven sets of taps, at different distances from the pin. They are sized here,
+# on the global routes that the detailed routes follow, since on the tree stage's own estimates the spokes' arrivals
+# came out up to 0.17 ns off when routed. Spokes, taps and leaf drivers are found from the tree's nets.
+set block [ord::get_db_block]
+proc clock_loads {inst pin} {
+    lmap iterm [[[$inst findITerm $pin] getNet] getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }
+}
+proc driver_output {inst} {
+    expr {[regexp {__sdlclkp_} [[$inst getMaster] getName]] ? "GCLK" : "X"}
+}
+proc pin_arrival {inst pin} {
+    get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin] arrival_max_rise
+}
+proc driver_span {drivers} {
+    set arrivals [lmap driver $drivers { pin_arrival $driver [driver_output $driver] }]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+set spoke_taps {}
+set spoke_drivers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_trunk_spoke_} [$inst getName]]} continue
+    set taps [clock_loads $inst X]
+    dict set spoke_taps $inst $taps
+    dict set spoke_drivers $inst [concat {*}[lmap tap $taps { clock_loads $tap X }]]
+}
+set tree_cells [concat [dict keys $spoke_taps] {*}[dict values $spoke_taps]]
+foreach inst $tree_cells { unset_dont_touch [$inst getName] }
+
+# Each tap takes the cell whose delay on its own load is nearest to the median tap delay.
+set taps [concat {*}[dict values $spoke_taps]]
+set delays [lsort -real [lmap tap $taps { expr {[pin_arrival $tap X] - [pin_arrival $tap A]} }]]
+set tap_target [lindex $delays [expr {[llength $delays] / 2}]]
+set tap_sizes {}
+foreach tap $taps {
+    set best ""
+    foreach cell $tap_cells {
+        replace_cell [$tap getName] $cell
+        set miss [expr {abs([pin_arrival $tap X] - [pin_arrival $tap A] - $tap_target)}]
+        if {$best eq "" || $miss < $best_miss - 0.005} {
+            set best $cell
+            set best_miss $miss
+        }
+    }
+    replace_cell [$tap getName] $best
+    dict incr tap_sizes $best
+}
+puts [format "route: taps sized to %.3f ns: %s" $tap_target $tap_sizes]
+
+# Each spoke then takes the cell that keeps the earliest and the latest arrival at its leaf drivers' outputs nearest
+# to the mean of the spokes' middles. A second pass takes up the change of load on the hubs.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set middles [lmap drivers [dict values $spoke_drivers] { tcl::mathop::/ [tcl::mathop::+ {*}[driver_span $drivers]] 2.0 }]
+    set target [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    dict for {spoke drivers} $spoke_drivers {
+        set best ""
+        foreach cell $spoke_cells {
+            replace_cell [$spoke getName] $cell
+            lassign [driver_span $drivers] earliest latest
+            set miss [expr {max(abs($earliest - $target), abs($latest - $target))}]
+            if {$best eq "" || $miss < $best_miss - 0.005} {
+                set best [list $cell $earliest $latest]
+                set best_miss $miss
+            }
+        }
+        lassign $best cell earliest latest
+        replace_cell [$spoke getName] $cell
+        puts [format "route: pass %d, %s takes %s, %.3f to %.3f ns against %.3f ns" $pass [$spoke getName] $cell \
+            $earliest $latest $target]
+    }
+}
+foreach inst $tree_cells { set_dont_touch [$inst getName] }
+
+# REPAIRS
 repair_design -slew_margin 10 -cap_margin 10
 if {$setup_before < 0} { repair_timing -setup }
 if {$hold_before < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }

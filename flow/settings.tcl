@@ -96,10 +96,11 @@ set scan_port_buffer sky130_fd_sc_hd__buf_2
 # CLOCK TREE
 # The clk_core trunk runs from the pin along the south band and up the middle bank channel to four hub buffers, with a
 # fifth hub for the west block. Each hub drives the spoke buffers of its regions of registers. Below a spoke are two
-# stages: taps, and the leaf drivers, which are leaf buffers, clock gates and a buffer beside each SRAM clock pin. Every
+# stages: taps, and the leaf drivers, which are leaf buffers and clock gates, the SRAM clock gates among them. Every
 # sink is thus five cells from the pin. At the slow corner a strong buffer takes about 0.5 ns whatever its load, against
 # 70 ps for 2 mm of met3 and met4, so the first segment runs 2 mm unbuffered.
-# Buffer, driver, and the centre in um from the die's lower left corner.
+# Buffer, driver, and the centre in um from the die's lower left corner. A spoke's centre is only the first guess: the
+# tree script moves it to the centroid of the leaf drivers it serves.
 set clock_trunk {
     root      clk_core   14.0   24.0
     hub_w     root      760.0  380.0
@@ -117,21 +118,25 @@ set clock_trunk {
     spoke_m3  hub_m    1450.0 1030.0
     spoke_m4  hub_c    1680.0 1020.0
     spoke_m5  hub_c    1830.0 1080.0
+    spoke_m6  hub_c    2100.0 1100.0
     spoke_ne  hub_e    2450.0 1150.0
 }
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-# Lightly loaded spokes ran ahead of the others on extracted wires, so they take weaker buffers: the read port's spoke
-# (three taps) and the nearer spoke of the west block.
-set trunk_cells {spoke_ne sky130_fd_sc_hd__clkbuf_8 spoke_w1 sky130_fd_sc_hd__clkbuf_8}
-set tap_buffer sky130_fd_sc_hd__clkbuf_16
+# The tree script sizes each spoke and its taps from these lists, weakest first, so that a tie goes to the weaker
+# cell. The read port's spoke drives two or three taps and the west block's hub is the nearest to the pin, so those ran
+# ahead with the strongest buffers.
+set spoke_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tap_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set spoke_rounds 100
+# Taps and leaf buffers are sized for their loads, up to 12 leaf drivers over 600 um and up to 14 registers over 150 um.
+set tap_buffer sky130_fd_sc_hd__clkbuf_8
 # A tap over fewer leaf drivers, such as one SRAM's alone, ran 0.3 ns ahead: such groups join the nearest tap.
 set min_tap_loads 3
-set leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_2
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set tap_fanout 12
 set leaf_fanout 14
 # A clock gate drives its registers as a leaf buffer would, but is slower, so it takes fewer.
-set gate_fanout 6
+set gate_fanout 10
 # Largest width plus height of a group of sinks, in um.
 set leaf_span 150.0
 set tap_span 600.0
