@@ -78,6 +78,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
+# GOALS
+# Power of the sustained workload, for a handset: the project's own target from release 1.1 on.
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
 # VIEWS
 
 [[rebuilt]]
