@@ -12,8 +12,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-# The kit's cell LEF also gives the antenna diode's diffusion as gate area, which the router then counts as load that
-# lowers a net's antenna ratio, while sign-off does not. The flow reads a copy without it.
 KIT_CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 CELL_LEF := $(BUILD)/flow/lef/sky130_fd_sc_hd.lef
 LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -72,15 +70,24 @@ $(STAMPS)/$(1).sha: FORCE $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# RUN-TIME SRAM VIEWS
+# RUN-TIME KIT VIEWS
+# The flow reads edited copies of three kit views; sign-off reads the kit's own. Each edit makes the flow at least as
+# strict as sign-off.
+
+# The SRAM timing views ask for 0.04 ns of slew at their address and mask pins, which no cell of the kit can drive, so
+# repair would buffer those nets without end. The copy asks 0.5 ns, where sign-off takes the cells' 1.5 ns.
 $(BUILD)/flow/lib/%_TT_1p8V_25C.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e 's/^\( *max_transition *: *\)0\.04 *;/\10.5 ;/' $< > $@
 
+# The kit's cell LEF gives the antenna diode's diffusion as gate area too, so the router would count each diode it
+# inserts as gate load that lowers the net's ratio, which sign-off does not. The copy drops that gate area.
 $(CELL_LEF): $(KIT_CELL_LEF)
 	@mkdir -p $(@D)
 	awk '/^MACRO /{macro = $$2} !(macro == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/)' $< > $@
 
+# The SRAM LEFs give their input pins no gate area, so the router would see no gate on a net into a macro and leave
+# it unprotected. The copy gives each input 0.06 um2, about the gate of the smallest input inverter (0.42 x 0.15 um).
 $(BUILD)/flow/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@

@@ -393,6 +393,25 @@ drops about 6 mV under an even load and 18 mV if the bank row's current all
 met mid-die, against 54 mV (3%). Sign-off's static analysis at the
 workload's power is in the run records.
 
+Kit views in the flow
+---------------------
+
+The flow reads edited copies of three kit views, and sign-off the kit's own.
+Each edit makes the flow at least as strict as sign-off:
+
+- The SRAM timing views ask for 0.04 ns of slew at the address and mask pins,
+  which no cell drives. The flow's copy asks for 0.5 ns, so repair buffers
+  those nets to 0.5 ns, where sign-off holds them to the cells' 1.5 ns. The
+  flow's slew figures at the macro pins are thus the tighter ones.
+- The kit's cell LEF gives the antenna diode's diffusion as gate area too.
+  The flow's copy drops it, so a diode the router inserts does not lower the
+  net's ratio in the flow's antenna check, as it does not in sign-off's.
+- The SRAM LEFs give their input pins no gate area, so neither checker sees a
+  gate on a net into a macro. The flow's copy gives each input 0.06 um2
+  (about the smallest input inverter's gate), so the router protects those
+  nets. Sign-off's antenna check, on the kit's LEFs, does not judge them, so
+  the flow's check covers more nets than sign-off's.
+
 Clock tree
 ----------
 
