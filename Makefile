@@ -137,13 +137,13 @@ $(CTS_DB): $(STAMPS)/cts.sha
 	@cat $(CTS_DIR)/reports/summary.txt
 
 # ROUTING
-$(eval $(call content_stamp,route,$(PNR_VERSION),$(CTS_DB) flow/route.tcl flow/implant_spacing.tcl $(STAGE_COMMON),$(CTS_DB)))
+$(eval $(call content_stamp,route,$(PNR_VERSION),$(CTS_DB) flow/route.tcl flow/implant_spacing.tcl flow/npc_pairs.py $(STAGE_COMMON),$(CTS_DB)))
 
 route: $(ROUTE_DB)
 
 $(ROUTE_DB): $(STAMPS)/route.sha
 	@rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
-	STAGE_DIR=$(ROUTE_DIR) $(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log) \
+	STAGE_DIR=$(ROUTE_DIR) CELL_GDS=$(CELL_GDS) PYTHON_EXE=$(PYTHON_EXE) $(call run_pnr,flow/route.tcl,$(ROUTE_DIR)/route.log) \
 	    || { grep -E 'FAIL|ERROR' $(ROUTE_DIR)/route.log; exit 1; }
 	@cat $(ROUTE_DIR)/reports/summary.txt
 
@@ -233,8 +233,8 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
 	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
 	$(call expect_failure,lane_limit,$(MAKE) -s bench-lanes SIM_CYCLE_LIMIT=3400 SIM_BUILD=$(CASES_DIR)/lane_limit,LANES=6: FIGURE cycles_per_set)
-	$(call expect_failure,implant_spacing,CTS_DB=$(CTS_DB) \
-	    $(call run_pnr,tests/cases/implant_spacing.tcl,$(CASES_DIR)/implant_spacing/check.log),FAIL .* and2_0 cells abut an o21ai)
+	$(call expect_failure,implant_spacing,CTS_DB=$(CTS_DB) STAGE_DIR=$(CASES_DIR)/implant_spacing CELL_GDS=$(CELL_GDS) PYTHON_EXE=$(PYTHON_EXE) \
+	    $(call run_pnr,tests/cases/implant_spacing.tcl,$(CASES_DIR)/implant_spacing/check.log),FAIL .* cells break npc.2)
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level below.

@@ -144,23 +144,9 @@ if {$antennas} {
 }
 
 # IMPLANT SPACING
-# Every pair of neighbours whose nitride poly cut shapes break npc.2 is found from the cells' layouts; the cell that
-# this script changed, or else the later one of the pair, gets a site of padding and is legalized again.
-proc npc_conflicts {} {
-    set def $::env(STAGE_DIR)/npc_search.def
-    write_def $def
-    set movable [open $::env(STAGE_DIR)/npc_movable.txt w]
-    foreach inst [changed_cells] { puts $movable [$inst getName] }
-    close $movable
-    exec $::env(PYTHON_EXE) flow/npc_pairs.py --def $def --gds $::env(CELL_GDS) --out $::env(STAGE_DIR)/npc_conflicts.txt \
-        --movable $::env(STAGE_DIR)/npc_movable.txt
-    set conflicts [open $::env(STAGE_DIR)/npc_conflicts.txt]
-    set names [lsort -unique [lmap line [split [string trim [read $conflicts]] \n] { lindex $line 0 }]]
-    close $conflicts
-    file delete $def
-    return [lmap name $names { if {$name eq ""} continue; set name }]
-}
-set parted [npc_conflicts]
+# The cell that this script changed, or else the later one of a pair, gets a site of padding and is legalized again.
+source flow/implant_spacing.tcl
+set parted [npc_conflicts [changed_cells]]
 if {[llength $parted]} {
     set insts [lmap name $parted { $block findInst $name }]
     remove_fillers
@@ -173,7 +159,7 @@ if {[llength $parted]} {
     global_route -end_incremental
     locked_around {detailed_route {*}$route_options}
 }
-set left [llength [npc_conflicts]]
+set left [llength [npc_conflicts [changed_cells]]]
 
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(TOP).odb

@@ -1,26 +1,17 @@
-# The cells of the implant spacing pairs in settings: each cell matching npc_parted whose edge meets an edge of a cell
-# matching npc_neighbour in the same row.
-proc npc_pairs {} {
-    set rows {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set pairs {}
-    dict for {y cells} $rows {
-        set edges {}
-        foreach cell $cells {
-            if {[regexp $::npc_neighbour [[[lindex $cell 2] getMaster] getName]]} {
-                dict set edges [lindex $cell 0] 1
-                dict set edges [lindex $cell 1] 1
-            }
-        }
-        foreach cell $cells {
-            lassign $cell x_min x_max inst
-            if {[regexp $::npc_parted [[$inst getMaster] getName]] && ([dict exists $edges $x_min] || [dict exists $edges $x_max])} {
-                lappend pairs $inst
-            }
-        }
-    }
-    return $pairs
+# Cells to part for npc.2: every pair of neighbours whose nitride poly cut shapes come closer than the rule allows is
+# found from the cells' layouts (flow/npc_pairs.py) on a DEF of the present placement, and of each pair the cell named
+# in movable, or else the later one, is returned.
+proc npc_conflicts {{movable {}}} {
+    set def $::env(STAGE_DIR)/npc_search.def
+    write_def $def
+    set listed [open $::env(STAGE_DIR)/npc_movable.txt w]
+    foreach inst $movable { puts $listed [$inst getName] }
+    close $listed
+    exec $::env(PYTHON_EXE) flow/npc_pairs.py --def $def --gds $::env(CELL_GDS) --out $::env(STAGE_DIR)/npc_conflicts.txt \
+        --movable $::env(STAGE_DIR)/npc_movable.txt
+    set conflicts [open $::env(STAGE_DIR)/npc_conflicts.txt]
+    set names [lsort -unique [lmap line [split [string trim [read $conflicts]] \n] { lindex $line 0 }]]
+    close $conflicts
+    file delete $def
+    return [lmap name $names { if {$name eq ""} continue; set name }]
 }

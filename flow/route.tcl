@@ -125,15 +125,15 @@ set route_options [list -output_drc $reports/drc.rpt -or_seed 1 -bottom_routing_
 detailed_route {*}$route_options
 
 # IMPLANT SPACING
-# An and2_0 that abuts an o21ai breaks npc.2, on either side once the pair is mirrored. Each such and2_0 gets a site
-# of padding on both sides and the placement is legalized again; the nets of the cells that moved are routed again.
+# Abutting cells can break npc.2 although each is clean alone. The later cell of each such pair gets a site of padding
+# on both sides and the placement is legalized again; the nets of the cells that moved are routed again.
 source flow/implant_spacing.tcl
-set parted [npc_pairs]
+set parted [npc_conflicts]
 if {[llength $parted]} {
     set locations [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set locations $inst [$inst getLocation] }
     global_route -start_incremental
-    set_placement_padding -instances [lmap inst $parted { $inst getName }] -left 1 -right 1
+    set_placement_padding -instances $parted -left 1 -right 1
     detailed_placement
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -146,11 +146,11 @@ if {[llength $parted]} {
     foreach net [dict keys $nets] { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
     global_route -end_incremental
     detailed_route {*}$route_options
-    puts "route: [llength $parted] and2_0 cells parted from an o21ai, [dict size $nets] nets routed again"
+    puts "route: [llength $parted] cells parted for npc.2, [dict size $nets] nets routed again"
 }
-set left [llength [npc_pairs]]
+set left [llength [npc_conflicts]]
 if {$left} {
-    puts "route: FAIL $left and2_0 cells still abut an o21ai"
+    puts "route: FAIL $left cells still break npc.2 with a neighbour"
     exit 1
 }
 

@@ -159,10 +159,5 @@ set layer_adjustments {met1 0.25 met2 0.3 met3 0.05 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
-# IMPLANT SPACING
-# Cells that break npc.2 when they abut: the parted one moves a site away from its neighbour.
-set npc_neighbour {__o21ai_}
-set npc_parted {__and2_0$}
-
 # FINISH
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,11 +1,10 @@
-# Bad input for the implant spacing check: the clock tree stage's database, before the route stage parts the pairs,
+# Bad input for the implant spacing search: the clock tree stage's database, before the route stage parts the pairs,
 # must show some.
-source flow/settings.tcl
 read_db $::env(CTS_DB)
 source flow/implant_spacing.tcl
-set pairs [llength [npc_pairs]]
+set pairs [llength [npc_conflicts]]
 if {$pairs} {
-    puts "implant_spacing: FAIL $pairs and2_0 cells abut an o21ai"
+    puts "implant_spacing: FAIL $pairs cells break npc.2 with a neighbour"
     exit 1
 }
 puts "implant_spacing: no pair found"
