@@ -122,21 +122,22 @@ set clock_trunk {
     spoke_ne  hub_e    2450.0 1150.0
 }
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-# The tree script sizes each spoke and its taps from these lists, weakest first, so that a tie goes to the weaker
-# cell. The read port's spoke drives two or three taps and the west block's hub is the nearest to the pin, so those ran
-# ahead with the strongest buffers.
+set spoke_rounds 100
+# The route stage sizes the taps and then the spokes from these lists, weakest first, so that a tie goes to the weaker
+# cell. The read port's spoke drives one to three taps and the west block's hub is the nearest to the pin, so those
+# ran ahead with the strongest buffers.
 set spoke_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tap_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set spoke_rounds 100
-# Taps and leaf buffers are sized for their loads, up to 12 leaf drivers over 600 um and up to 14 registers over 150 um.
 set tap_buffer sky130_fd_sc_hd__clkbuf_8
 # A tap over fewer leaf drivers, such as one SRAM's alone, ran 0.3 ns ahead: such groups join the nearest tap.
 set min_tap_loads 3
-set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+# Sign-off holds the slew at every register clock pin to 150 ps at the typical corner. The 4x leaf buffer over 14
+# registers, and a gate over 8 to 10, reached 200 ps.
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set tap_fanout 12
 set leaf_fanout 14
 # A clock gate drives its registers as a leaf buffer would, but is slower, so it takes fewer.
-set gate_fanout 10
+set gate_fanout 6
 # Largest width plus height of a group of sinks, in um.
 set leaf_span 150.0
 set tap_span 600.0
