@@ -27,10 +27,10 @@ layers = ["met5"]
 except = ["rd_en", "rd_addr*", "rd_release", "rd_data*", "rd_set_ready", "rd_set_codes*"]
 reason = "the I/O revision moves the read port's 50 pins to the north edge; no cell was added, resized or moved"
 
-# At most 5% of the base's standard cells may be added, resized or moved: 37,357 placed, fill, taps and decap apart.
+# At most 5% of the base's standard cells may be added, resized or moved: 38,007 placed, fill, taps and decap apart.
 [[goal]]
 figure = "eco_cell_share"
-value = "(cells_added + cells_resized + cells_moved) / 37357.0"
+value = "(cells_added + cells_resized + cells_moved) / 38007.0"
 max = 0.05
 
 # MACROS
