@@ -194,7 +194,7 @@ clock-report: $(CLOCK_DIR)/$(TOP).odb
 
 # FLOORPLAN CHECK
 check-floorplan: $(PLACE_DB)
-	DEF=$(PLACE_DIR)/$(TOP).def $(call run_openroad,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log) \
+	DEF=$(PLACE_DIR)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log) \
 	    || { cat $(PLACE_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^check_floorplan' $(PLACE_DIR)/check_floorplan.log
 
@@ -222,14 +222,14 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	@$(call edit_case,open_supply)
 	$(call expect_failure,open_supply,$(call place_case,open_supply,FLOORPLAN_DB=$(CASES_DIR)/open_supply/floorplan.odb),FAIL supply pin)
 	$(call expect_failure,floorplan_settings,DEF=$(PLACE_DIR)/$(TOP).def CHECK_SETTINGS=tests/cases/floorplan_settings.tcl \
-	    $(call run_openroad,scripts/check_floorplan.tcl,$(CASES_DIR)/floorplan_settings/check.log),FAIL bank_row)
+	    $(call run_pnr,scripts/check_floorplan.tcl,$(CASES_DIR)/floorplan_settings/check.log),FAIL bank_row)
 	@for item in outline margin north_row utilization; do \
 	    grep -m 1 "FAIL $$item " $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no $$item failure"; exit 1; }; \
 	done
 	@mkdir -p $(CASES_DIR)/old_die_box
 	sed -f tests/cases/old_die_box.sed $(PLACE_DIR)/$(TOP).def > $(CASES_DIR)/old_die_box/$(TOP).def
 	$(call expect_failure,old_die_box,DEF=$(CASES_DIR)/old_die_box/$(TOP).def \
-	    $(call run_openroad,scripts/check_floorplan.tcl,$(CASES_DIR)/old_die_box/check.log),FAIL die )
+	    $(call run_pnr,scripts/check_floorplan.tcl,$(CASES_DIR)/old_die_box/check.log),FAIL die )
 	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
 	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
 	$(call expect_failure,lane_limit,$(MAKE) -s bench-lanes SIM_CYCLE_LIMIT=3400 SIM_BUILD=$(CASES_DIR)/lane_limit,LANES=6: FIGURE cycles_per_set)

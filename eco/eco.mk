@@ -11,13 +11,14 @@ ECO_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 
 eco-constraints: $(ECO_SDC_FUNC)
 
-# The copy reads the committed common file, so that both revisions count each crossing bound once.
+# The copy reads the committed common file by the path that the shift constraints resolve to, from the project's
+# root as every stage and sign-off run, so that both revisions count each crossing bound once.
 $(ECO_SDC_FUNC): $(SDC_FILES) eco/smg_func.sdc.patch
 	@rm -rf $(@D) && mkdir -p $(@D)
 	cp constraints/smg_func.sdc $(@D)/
 	patch --quiet --no-backup-if-mismatch $@ eco/smg_func.sdc.patch
-	sed -i -e 's@^source \[file join \[file dirname \[info script\]\] smg_common.sdc\]$$@source $(CURDIR)/constraints/smg_common.sdc@' $@
-	@grep -q '^source $(CURDIR)/constraints/smg_common.sdc$$' $@ || { echo "eco-constraints: common file not found in $@"; exit 1; }
+	sed -i -e 's@^source \[file join \[file dirname \[info script\]\] smg_common.sdc\]$$@source constraints/smg_common.sdc@' $@
+	@grep -q '^source constraints/smg_common.sdc$$' $@ || { echo "eco-constraints: common file not found in $@"; exit 1; }
 
 $(eval $(call content_stamp,eco,$(PNR_VERSION),$(FINAL_DB) eco/smg_eco.tcl flow/implant_spacing.tcl flow/npc_pairs.py $(ECO_SDC_FUNC) $(STAGE_COMMON),$(FINAL_DB) $(ECO_SDC_FUNC)))
 
