@@ -420,8 +420,8 @@ script, not by the tree builder:
 
 - a root buffer at the pin and five hubs (one for the west block, four at
   the centre of the die), placed by hand;
-- eleven spokes over the register groups: two in the west block, three in
-  the south band, five in the middle band and one for the read port;
+- twelve spokes over the register groups: two in the west block, three in
+  the south band, six in the middle band and one for the read port;
 - under each spoke, taps over groups of up to 12 leaf drivers, and the leaf
   drivers: leaf buffers over up to 14 registers, and each clock gate (copied
   so that each copy drives up to 6 registers), the SRAM clock gates among
@@ -436,17 +436,23 @@ registers when the placement moves. A tap group of fewer than three leaf
 drivers joins its nearest tap, since a single SRAM pin on a tap of its own ran
 0.3 ns ahead.
 
-Buffers are sized by what they drive. The hubs and spokes drive long wires
-and keep the strongest clock buffer, the read port's spoke and the nearer
-west spoke a weaker one, since with less load they ran ahead. A tap drives
-up to 12 leaf drivers over at most 600 um of wire, and a leaf buffer up to 14
-registers over at most 150 um. In release 1.0 these were the 16x and 8x
-buffers, and they drew 9.7 mW of the 11.1 mW in clock buffers at run 011.
-Release 1.1 takes the 8x buffer for taps and the 4x for leaves. A smaller
-buffer spends less internal power and presents less input capacitance to the
-stage above, for about 0.1 ns more delay at each of the two stages at the
-slow corner, against 0.29 ns of insertion headroom at run 008. The clock
-report on each run decides it.
+Buffers are sized by what they drive. The root and hubs drive long wires and
+keep the strongest clock buffer. A leaf buffer (8x) drives up to 14 registers
+over at most 150 um, and a gate copy up to six, which holds sign-off's clock
+slew limit of 150 ps at the typical corner (4x leaves over 14 registers and
+gates over ten reached 192 ps in run 013). Taps and spokes are sized in the
+route stage, on the global routes that the detailed routes follow, with
+estimates from the kit's maximum extraction rules:
+
+- each tap (4x, 8x or 16x) takes the cell whose delay on its own load is
+  nearest to the median tap delay;
+- each spoke (1x to 16x) then takes the cell that keeps the earliest and the
+  latest arrival at its leaf drivers' outputs nearest to the mean of all
+  spokes' middles, in two passes.
+
+The middle band is the farthest from the pin and its spokes can't be made
+faster, so the others are slowed to the mean; aiming at the latest spoke
+raised insertion past 3.5 ns (run 012).
 
 A gate higher in the tree, over a whole lane or unit, would save more of the
 leaf stage, but it would put a sixth cell in series on those branches (about
@@ -466,6 +472,8 @@ clk_core, 0.885 ns and 0.007 ns for clk_cfg. Run 008, placed again once the
 die's corner moved to the origin, reads 3.214 ns and 0.510 ns, and 0.900 ns and
 0.008 ns. With spokes at fixed coordinates, a change of the netlist that moved
 the north band's registers (run 004) had raised clk_core skew to 0.65 ns.
+Release 1.1 (run 014) reads 3.404 ns and 0.556 ns for clk_core, and 0.933 ns
+and 0.017 ns for clk_cfg.
 
 Power
 -----
@@ -474,63 +482,72 @@ Sign-off measures power on the testbench's sustained workload (five sets of
 K = 16 back to back, 15,008 clk_core cycles) at the typical corner with
 extracted parasitics, and adds 6 mW for each SRAM macro. Release 1.0 drew
 112.14 mW (run 011, at release 1.0's layout); the target of release 1.1 is
-100 mW or less, with every other target held.
+100 mW or less, with every other target held. The classes below are those of
+``scripts/power_classes.py`` over sign-off's per-instance table.
 
 .. list-table::
    :header-rows: 1
 
-   * - class at run 011
-     - mW
-     - cells
+   * - class
+     - release 1.0, run 011 (mW)
+     - release 1.1, run 014 (mW)
    * - SRAMs as assumed
      - 48.00
-     - 8
+     - 48.00
    * - SRAM views
      - 20.49
-     - 8
+     - 10.10
    * - flip-flops
      - 15.82
-     - 8,696
+     - 12.88
    * - clock buffers
      - 11.11
-     - 473
+     - 8.69
    * - combinational logic
-     - 8.92
-     - 24,714
+     - 8.74
+     - 8.67
    * - repair buffers
-     - 5.32
-     - 2,805
+     - 5.51
+     - 4.91
    * - clock gates
      - 2.47
-     - 1,011
+     - 5.64
+   * - total
+     - 112.14
+     - 98.89
 
 The SRAM views charge 9.59 pJ (256 words) or 13.81 pJ (512 words) at every
 edge of a clock pin. In the workload the chip select of the output buffers is
 low in 10% to 16% of the cycles and that of the banks' ports in 82% to 90%.
-Gating each pin with its enable saves about 6.6 mW at the output buffers and
-1.8 mW at the banks, and idling the ports of columns past K-1 about 1.0 mW
-more. The lanes do useful work in 67% of the workload's lane cycles (16,112
-MACs a set against 8 lanes over 2,704 cycles, plus the gaps); a free-running
-lane register costs about 4 uW and a gated one 0.2 uW, so the live flags save
-about 2.5 mW in registers and some of the multipliers' switching. The smaller
-taps and leaf buffers save about 2.5 mW. Together about 14 mW, to about 98
-mW.
+Before the RTL changed, gating each pin with its enable was estimated to save
+7.6 to 8.1 mW at the output buffers and 1.8 mW at the banks, and idling the
+ports of columns past K-1 1.8 mW more (design review of the power release,
+finding 4). The lanes do useful work in 67% of the workload's lane cycles
+(16,112 MACs a set against 8 lanes over 2,704 cycles, plus the gaps); a
+free-running lane register costs about 4 uW and a gated one 0.2 uW, so the
+live flags were to save about 2.7 mW in registers, against about 1 mW for
+the new gate copies. The views fell by 10.4 mW, the registers by 2.9 mW, and
+the gates rose by 3.2 mW.
 
-The repair buffers (named rebuffer in the netlist) come almost all from the
+The repair buffers (named rebuffer in the netlist) came almost all from the
 timing-driven global placement, which repairs the netlist twice under ideal
-clocks and keeps what it added (17,751 um2, 4.2% of the cell area, at run 008's
-placement); the repair after placement added only 154. Release 1.1 keeps the
-placement's repairs virtual, so they steer the placement without staying in
-the netlist, and the repair after the built tree buffers what the real clock
-arrivals need.
+clocks and keeps what it added (17,751 um2, 4.2% of the cell area, at run
+008's placement); the repair after placement added only 154. Release 1.1
+keeps the placement's repairs virtual, so they steer the placement without
+staying in the netlist. The repair after placement then buffers the slew and
+capacitance of long nets itself (about 1,200 buffers), so the class fell by
+only 0.6 mW. The largest share of their power (1.5 mW) is on the nets from
+the banks' read-data registers to the four-way selects of the lanes, which
+reach from each bank across the lane band, and on the broadcast; these nets
+are the plan's own (the lanes read all four banks), so the buffers stay.
 
 Scan
 ----
 
 Every flop is a scan flop, swapped in after the floorplan. After global
 placement the chains are stitched by location: eight chains, chain 7 holding
-the 119 clk_cfg flops and chains 0 to 6 the clk_core flops in equal shares of
-1,225 or 1,226, each running up one half of its strip and down the other, and
+the 119 clk_cfg flops and chains 0 to 6 the clk_core flops in equal shares
+(1,235 each in release 1.1), each running up one half of its strip and down the other, and
 each synchronizer's two stages kept together in order, so that no chain ends
 on a first stage. The clock gates' test enable is scan_en; test_mode hands
 the resets to their pins. ``make scan-shift`` flushes a random pattern

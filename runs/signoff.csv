@@ -1,18 +1,18 @@
 name,figure,value
 smg,bench_cycles_per_set,2704
-smg,cell_area_um2,475895
+smg,cell_area_um2,486962
 smg,core_area_um2,4.80121e+06
 smg,die_area_um2,4.89435e+06
-smg,excepted_endpoints,3376
+smg,excepted_endpoints,3360
 smg,exceptions,15
-smg,hold_slack_ns,0.07274
+smg,hold_slack_ns,0.07798
 smg,max_delays_ns,10
 smg,period_ns,12.207
-smg,power_mw,112.138
-smg,setup_slack_ns,0.254784
-smg,synth_cells,33111
-smg,timed_endpoints,49321
-smg,wire_length_um,2.38521e+06
+smg,power_mw,98.8908
+smg,setup_slack_ns,0.248838
+smg,synth_cells,33230
+smg,timed_endpoints,50958
+smg,wire_length_um,2.43904e+06
 smg_eco,bench_cycles_per_set,2704
 smg_eco,cell_area_um2,475895
 smg_eco,core_area_um2,4.80121e+06
