@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan against
-the requirements added the cases in the second table. Each row gives the
+the requirements added the cases in the second table. Release 1.1 changed the
+clocking for power, and its plan had the same review (third table); a reading
+of release 1.0's repository added the last. Each row gives the
 failing case, its severity, the fix that the plan or the specification took,
 and the test or run that covers it. Testbench runs are named by their +test
 argument.
@@ -209,7 +211,7 @@ estimate. All eight findings were taken into the plan before the RTL changed.
        port 1 gets a gate that passes edges only in reset.
      - assertions port0_closing_edge, port1_closing_edge and reset_edges in
        both macro wrappers, in every testbench run on RTL; seen to fail with
-       the closing edge removed (run 012)
+       the closing edge removed (run 014)
    * - 2
      - Read literally, the plan put each lane's live flags inside the gated
        stages. At K = 5 lane 4 goes idle with its flags held at 1, so four of
@@ -218,7 +220,8 @@ estimate. All eight findings were taken into the plan before the RTL changed.
      - major
      - The four flag flops run on the ungated clock and reset low, like the
        tags. Only the stage registers sit behind the gates.
-     - the lane RTL; lane flop power by stage in run 012's power table
+     - the lane RTL; the flip-flops' power fell from 15.82 to 12.88 mW (run
+       014)
    * - 3
      - Smaller taps and leaves were argued on insertion only. From the views,
        the branch types move apart by 0.08 to 0.10 ns, against 0.09 ns of skew
@@ -227,7 +230,8 @@ estimate. All eight findings were taken into the plan before the RTL changed.
      - The spoke cells are chosen per spoke by the tree script on global
        routes, and the clock report decides each run. A run that failed the
        skew limit (0.625 to 0.696 ns) was not taken.
-     - clock report of every run, run 012
+     - clock report of every trial (run 012); sign-off's clock check, with
+       the clock-pin slew limit that failed run 013, in run 014
    * - 4
      - The parts of the power estimate were off both ways: the output buffers
        save 7.6 to 8.1 mW, not 6.6, idle ports 1.8 mW, not 1.0, and the new
@@ -235,7 +239,7 @@ estimate. All eight findings were taken into the plan before the RTL changed.
      - minor
      - The estimate in the plan was restated, and the figure that counts is
        sign-off's power on the workload.
-     - sign-off power, runs 012 and 013
+     - sign-off power, 98.89 mW (run 014)
    * - 5
      - An idle lane's multipliers still follow the broadcast, which the lanes
        share, so they switch in a Gram phase.
@@ -256,10 +260,75 @@ estimate. All eight findings were taken into the plan before the RTL changed.
      - minor
      - The plan marks them as estimates. Hold repair keeps 0.15 ns of margin
        at every endpoint.
-     - sign-off hold at ff, run 013
+     - hold at the SRAM inputs at ff on sign-off's parasitics, worst
+       +0.148 ns (run 014)
    * - 8
      - The grid estimate assumed 40 mW of logic, where release 1.0 drew 64 mW
        beside the SRAMs.
      - minor
      - The estimate takes release 1.0's measured 112 mW (62 mA): 6 and 18 mV.
-     - sign-off static IR, run 013
+     - sign-off static IR, 0.39% (7.11 mV) at 98.89 mW (run 014)
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0's repository found six faults in the flow and its
+records. Each was fixed in release 1.1's rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The Makefile edits three kit views for the flow (the antenna diode's
+       gate area, gate area on the SRAM inputs, the SRAM views' slew limit)
+       with no written reason.
+     - minor
+     - Each rule gives its reason, and the plan (Kit views in the flow) says
+       what each changes in the flow's antenna and slew figures against
+       sign-off's.
+     - the rules; sign-off's antenna and electrical checks, run 014
+   * - 2
+     - The README listed the die-area goal's tolerance as a known limit, which
+       is no limit of the design.
+     - minor
+     - Removed.
+     - README
+   * - 3
+     - On rd_set_codes[3] the router's timer read +4.48 ns and sign-off
+       +4.70 ns on the same parasitics.
+     - major
+     - The cause is the output delay's reference pin, which the router times
+       as a capture clock (early arrival and path credit for setup) and
+       sign-off by its late arrival. The flow stays 0.22 ns pessimistic at
+       the output ports, which keep over 2 ns of slack. Two other
+       differences were closed: the final stage had timed without wires,
+       and estimates now use the kit's maximum extraction rules.
+     - tools notes, section on the router's timer; run 014
+   * - 4
+     - The floorplan check and the clock report ran in OpenROAD, not in the
+       router.
+     - minor
+     - The floorplan check runs in the router. The clock report stays in
+       OpenROAD, whose extraction agreed better with sign-off's (skew 0.556
+       against 0.530 ns, the router's 0.581 ns).
+     - make check-floorplan and its bad inputs; tools notes
+   * - 5
+     - The base route stage parted only and2_0 from o21ai for npc.2, while
+       the I/O revision searched every pair of neighbours.
+     - minor
+     - Both call one search on the cells' layouts (flow/npc_pairs.py).
+     - run 014 (5 cells parted), the implant_spacing bad input
+   * - 6
+     - Sign-off counted 23 exceptions for the revision and 15 for the base,
+       with the same endpoints, because the revision's constraints sourced a
+       copy of the common file.
+     - minor
+     - The revision's constraints source the committed common file by the
+       path that the shift mode resolves to.
+     - run 015

@@ -13,8 +13,9 @@ port's 50 pins to the north edge, for a top floorplan that places the
 factorization engine north of the block, and takes larger budgets there. It
 is the base's routed layout with those pins moved and their nets routed again
 (section I/O revision). Everything below applies to both unless that section
-says otherwise. Run 008 signed the base off and run 009 the revision (the run
-records).
+says otherwise. Release 1.1 signed the base off in run 014 and the revision in
+run 015 (the run records); release 1.0's layouts were those of runs 008 and
+009, with the same pins, outline and grid.
 
 Hand-off views
 --------------
@@ -142,13 +143,17 @@ The grid is fed only at these ends, so the top must connect each of them on
 both edges, with met5 straps at the same positions that stop at the block's
 edge. Sign-off takes each strap end as a source.
 
-The specification allows a static drop of 3% a rail (54 mV). The grid was
-planned at 49 mA, with each SRAM counted at 6 mW and the logic at 40 mW. The
-middle of a strap then drops about 5 mV under an even load and 16 mV if the
-bank row's current all met mid-die (the plan, section Power grid). Sign-off's
-static analysis in run 008 gave 0.43% (7.75 mV) at 112.1 mW, with ideal sources
-at the strap ends. The drop of the top's grid up to the strap ends comes on
-top of that.
+The specification allows a static drop of 3% a rail (54 mV). At release 1.0's
+112 mW (62 mA), with each SRAM counted at 6 mW, the middle of a strap drops
+about 6 mV under an even load and 18 mV if the bank row's current all met
+mid-die (the plan, section Power grid). Sign-off's static analysis in run 014
+gave 0.39% (7.11 mV) at 98.9 mW, with ideal sources at the strap ends. The drop
+of the top's grid up to the strap ends comes on top of that.
+
+The block draws 98.89 mW on the testbench's sustained workload at the typical
+corner (five sets of K = 16 back to back), of which 48 mW is the 6 mW assumed
+for each SRAM macro (run 014). Every SRAM clock and most lane registers are
+gated, so between sets and in idle phases the block draws less.
 
 Signals are routed on met1 to met4 only, the clock trees on met3 and met4.
 met4 is shared by signals and the grid's straps, and met5 holds only the grid.
@@ -170,21 +175,21 @@ with two flops on each side and bounds at 10 ns. The top needs no phase or
 frequency relation between the two clocks.
 
 Insertion and skew from the project's clock report (``make clock-report``) on
-the routed layout of run 008, at ss_100C_1v60 with the block's derates and
+the routed layout of run 014, at ss_100C_1v60 with the block's derates and
 the kit's maximum RC rules, SRAM clock pins included. The revision's tree is
 the base's, and its clock report gives the same figures.
 
 ======== ===== =================== ================== =========
 clock    sinks mean insertion (ns) max insertion (ns) skew (ns)
 ======== ===== =================== ================== =========
-clk_core 8,589 2.998               3.214              0.510
-clk_cfg  119   0.897               0.900              0.008
+clk_core 8,661 3.140               3.404              0.556
+clk_cfg  119   0.927               0.933              0.017
 ======== ===== =================== ================== =========
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew. The timing models give
 the tree's latency at the clock pins, derated and without a driver. At
-ss_100C_1v60 with the sharpest input edge that is 2.22 ns (early) to 3.01 ns
-(late) for clk_core and 0.56 to 0.63 ns for clk_cfg.
+ss_100C_1v60 with the sharpest input edge that is 2.35 ns (early) to 3.18 ns
+(late) for clk_core and 0.58 to 0.66 ns for clk_cfg.
 
 Each reset is active low, asserted asynchronously and released through a
 two-flop synchronizer in its own clock. rst_core_n also feeds the
@@ -296,27 +301,29 @@ The top must apply the following:
 Test
 ----
 
-Every flip-flop is a scan flip-flop, 8,696 in eight chains. Chain 7 holds the
+Every flip-flop is a scan flip-flop, 8,764 in eight chains. Chain 7 holds the
 clk_cfg registers and chains 0 to 6 the clk_core registers. No chain mixes the
 two domains. The chains are stitched by location after global placement.
 scan_en selects the scan inputs and opens the clock gates through their test
-enable. test_mode hands the resets to their pins. In functional operation
+enable, the SRAM clocks' gates among them, so in shift the SRAMs are clocked
+with whatever chip selects the chains hold. test_mode hands the resets to
+their pins. In functional operation
 both are held low, and scan_out shows the last flop of each chain.
 
 The flop counts below are from the flow's stitching report (the place stage's
-reports/scan_chains.txt under the build folder) of run 008. Positions are x of
+reports/scan_chains.txt under the build folder) of run 014. Positions are x of
 the pin centres on the south edge.
 
 ===== ======== ============== =============== =====
 chain clock    scan_in x (um) scan_out x (um) flops
 ===== ======== ============== =============== =====
-0     clk_core 410.09         414.23          1,226
-1     clk_core 760.15         764.29          1,225
-2     clk_core 1,110.21       1,114.35        1,225
-3     clk_core 1,460.27       1,463.95        1,226
-4     clk_core 1,810.33       1,814.01        1,225
-5     clk_core 2,159.93       2,164.07        1,225
-6     clk_core 2,509.99       2,514.13        1,225
+0     clk_core 410.09         414.23          1,235
+1     clk_core 760.15         764.29          1,235
+2     clk_core 1,110.21       1,114.35        1,235
+3     clk_core 1,460.27       1,463.95        1,235
+4     clk_core 1,810.33       1,814.01        1,235
+5     clk_core 2,159.93       2,164.07        1,235
+6     clk_core 2,509.99       2,514.13        1,235
 7     clk_cfg  89.93          94.07           119
 ===== ======== ============== =============== =====
 

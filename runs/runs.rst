@@ -104,10 +104,51 @@ Runs
      - 0
      - 475,895
 
+   * - 011
+     - 8d2a100
+     - release 1.0's layout, sign-off power and IR only: 112.14 mW
+     - +0.255
+     - 0
+     - +0.073
+     - as run 008
+     - 0
+     - 475,895
+   * - 012
+     - bb84e22 to 8473c5b, scripts in edit
+     - twenty clock tree trials to GDS and the clock report; two met the
+       limits, trial 4 measured at 98.20 mW
+     - not run by sign-off
+     - not kept
+     - not kept
+     - not kept
+     - 0 (every trial routed)
+     - not kept
+   * - 013
+     - 25ea929
+     - whole sign-off FAIL (clocks: clock-pin slew 192 ps at tt), stopped
+       in DRC; 95.20 mW
+     - slack check passed, figures not kept
+     - 0
+     - passed
+     - not kept
+     - not reached
+     - not kept
+   * - 014
+     - 70cb319
+     - release 1.1 base, whole sign-off PASS, figures recorded; 98.89 mW
+     - +0.249
+     - 0
+     - +0.078
+     - 3 to 5 edges
+     - 0
+     - 486,962
+
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on. Each run that decided something has a record beside this
 table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
 (implant spacing), 006 (signed off), 007 (signed off with the bench that
 catches every drawn mutant), 008 (die at the origin), 009 (the I/O
-revision) and 010 (release 1.0).
+revision), 010 (release 1.0), 011 (release 1.0's power by class), 012 (the
+clock tree trials of release 1.1), 013 (clock-pin slew), 014 (release 1.1
+base), 015 (its I/O revision) and 016 (release 1.1).
