@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan against
 the requirements added the cases in the second table. Release 1.1 changed the
-clocking for power, and its plan had the same review (third table); a reading
+clocking for power, and its plan had the same review (third table). A reading
 of release 1.0's repository added the last. Each row gives the
 failing case, its severity, the fix that the plan or the specification took,
 and the test or run that covers it. Testbench runs are named by their +test

@@ -14,7 +14,7 @@ factorization engine north of the block, and takes larger budgets there. It
 is the base's routed layout with those pins moved and their nets routed again
 (section I/O revision). Everything below applies to both unless that section
 says otherwise. Release 1.1 signed the base off in run 014 and the revision in
-run 015 (the run records); release 1.0's layouts were those of runs 008 and
+run 015 (the run records). Release 1.0's layouts were those of runs 008 and
 009, with the same pins, outline and grid.
 
 Hand-off views

@@ -451,7 +451,7 @@ estimates from the kit's maximum extraction rules:
   spokes' middles, in two passes.
 
 The middle band is the farthest from the pin and its spokes can't be made
-faster, so the others are slowed to the mean; aiming at the latest spoke
+faster, so the others are slowed to the mean. Aiming at the latest spoke
 raised insertion past 3.5 ns (run 012).
 
 A gate higher in the tree, over a whole lane or unit, would save more of the
@@ -481,7 +481,7 @@ Power
 Sign-off measures power on the testbench's sustained workload (five sets of
 K = 16 back to back, 15,008 clk_core cycles) at the typical corner with
 extracted parasitics, and adds 6 mW for each SRAM macro. Release 1.0 drew
-112.14 mW (run 011, at release 1.0's layout); the target of release 1.1 is
+112.14 mW (run 011, at release 1.0's layout). The target of release 1.1 is
 100 mW or less, with every other target held. The classes below are those of
 ``scripts/power_classes.py`` over sign-off's per-instance table.
 
@@ -523,7 +523,7 @@ Before the RTL changed, gating each pin with its enable was estimated to save
 7.6 to 8.1 mW at the output buffers and 1.8 mW at the banks, and idling the
 ports of columns past K-1 1.8 mW more (design review of the power release,
 finding 4). The lanes do useful work in 67% of the workload's lane cycles
-(16,112 MACs a set against 8 lanes over 2,704 cycles, plus the gaps); a
+(16,112 MACs a set against 8 lanes over 2,704 cycles, plus the gaps). A
 free-running lane register costs about 4 uW and a gated one 0.2 uW, so the
 live flags were to save about 2.7 mW in registers, against about 1 mW for
 the new gate copies. The views fell by 10.4 mW, the registers by 2.9 mW, and
@@ -532,13 +532,13 @@ the gates rose by 3.2 mW.
 The repair buffers (named rebuffer in the netlist) came almost all from the
 timing-driven global placement, which repairs the netlist twice under ideal
 clocks and keeps what it added (17,751 um2, 4.2% of the cell area, at run
-008's placement); the repair after placement added only 154. Release 1.1
+008's placement), and the repair after placement added only 154. Release 1.1
 keeps the placement's repairs virtual, so they steer the placement without
 staying in the netlist. The repair after placement then buffers the slew and
 capacitance of long nets itself (about 1,200 buffers), so the class fell by
 only 0.6 mW. The largest share of their power (1.5 mW) is on the nets from
 the banks' read-data registers to the four-way selects of the lanes, which
-reach from each bank across the lane band, and on the broadcast; these nets
+reach from each bank across the lane band, and on the broadcast. These nets
 are the plan's own (the lanes read all four banks), so the buffers stay.
 
 Scan

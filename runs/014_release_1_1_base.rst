@@ -88,6 +88,27 @@ Checks of the gated clocks
   testbench runs that read every entry (late_tap_all_entries, release)
   passed as before.
 
+Mutants
+-------
+
+Sign-off's mutant check passed: the testbench caught 28 of 30 mutants drawn
+over all modules and 18 of 20 in control logic (26 and 14 needed). The four
+survivors all sit in release 1.1's new logic:
+
+.. code-block:: text
+
+   note: survivor 10 (all): rtl/smg_clock_gate.sv:9: g_lane[0].u_lane.u_acc_gate.test_enable inverted at pin SCE of g_lane[1].u_lane.u_acc_gate.u_cell
+   note: survivor 17 (all): rtl/smg_sequencer.sv:310: u_sequencer.count[4] stuck at 1 in '{1'b0, c0} + 5'(j) < count', in the logic of u_sequencer.column_live
+   note: survivor 96 (control): rtl/smg_sram_256x32.sv:41: u_resp_bank2.en0_last stuck at 0 in 'en0 | en0_last', in the logic of u_resp_bank2.clk0_enable
+   note: survivor 99 (control): rtl/smg_lane.sv:63: g_lane[0].u_lane.live_operand is never reset
+
+Each changes only power, or an SRAM port's state that the kit's model does
+not show. Mutants are simulated without assertions, so the wrappers'
+closing-edge assertion, which fails on survivor 96's change, does not count.
+The testbench is locked for this release, so signoff/pending lists the test
+that each survivor needs. The same four stood in runs 013 and 015; they were
+first read at run 016.
+
 Not checked: the word-line behaviour itself. No timing or sign-off check
 models it; the closing edge rests on the macro's control logic as the review
 read it from the kit's netlist, and on the assertions.
