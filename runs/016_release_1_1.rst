@@ -6,9 +6,9 @@ Release bars
 
 ``signoff run signoff/smg.toml --release`` in the main checkout and
 ``signoff run signoff/smg_eco.toml --release`` in a clone, on run 014's and
-run 015's layouts, at c285d5d, then again at the commit that adds this record
-and the pending list of the four mutant survivors (the layouts are the same;
-only documents and signoff/pending changed):
+run 015's layouts, at c285d5d, then again at 4481945, which adds this record
+and the pending list of the four mutant survivors. The layouts are the same,
+since only documents and signoff/pending changed. Both times:
 
 .. code-block:: text
 
@@ -42,4 +42,4 @@ which passed, and then both sign-off configurations:
 
 The figures equal runs 014 and 015 and the README's. A local run of the
 landing checks (.ci/run) on a clean clone of c285d5d with an empty HOME passed
-its 11 steps in 13 min.
+its 11 steps in 13 min, and again at 4481945.

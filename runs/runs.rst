@@ -143,6 +143,26 @@ Runs
      - 0
      - 486,962
 
+   * - 015
+     - 7163de9
+     - I/O revision by ECO on run 014; whole sign-off PASS, figures recorded
+     - +0.249
+     - 0
+     - +0.078
+     - not reported by the incremental route
+     - 0
+     - 486,962
+   * - 016
+     - c285d5d, 4481945
+     - release bars of both revisions: SIGNOFF PASS at each; make signoff
+       from a clean clone reproduced runs 014 and 015
+     - +0.249
+     - 0
+     - +0.078
+     - as runs 014 and 015
+     - 0
+     - 486,962
+
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on. Each run that decided something has a record beside this
