@@ -27,30 +27,30 @@ no longer balanced. Spokes now move to the centroid of the leaf drivers they
 serve (Lloyd's iteration from the planned places); what was left to find was
 how to size the spokes and taps so that their arrivals meet.
 
-=== ========================================================== ======== =========
-#   change                                                      max (ns) skew (ns)
-=== ========================================================== ======== =========
-1   spokes by query, 8x taps, 4x leaves                          3.270    0.625
-2   leaves 1x to 4x by register count, south hub at its spokes   3.474    0.696
-3   spoke cells chosen on placement estimates                    3.287    0.647
-4   spoke cells chosen on global routes (tree stage)             3.291    0.495
-5   trial 4 on the RTL with closing edges (placement moved)      3.436    0.788
-6   spokes given equal shares of leaf drivers                    3.639    0.746
-7   spoke and tap cell pairs, aimed at the mean                  3.423    0.651
-8   pairs chosen by the earliest and latest arrival              3.357    0.601
-9   every spoke aimed at the latest spoke's arrival              3.759    0.716
-10  the bound taken with the strongest cells everywhere          3.596    0.683
-11  second pass aimed at the latest spoke's middle               3.632    0.698
-12  a sixth middle-band spoke (m6)                               3.338    0.622
-13  taps over 400 um instead of 600 um                           3.444    0.798
-14  each tap sized to the median tap delay, then the spokes      3.417    0.664
-15  taps from 8x and 16x only                                    3.322    0.664
-16  sizing moved to the route stage, on its global routes        3.309    0.659
-17  estimates with the kit's maximum extraction rules            3.334    0.654
-18  gates over up to 10 registers                                3.235    0.614
-19  spokes from 1x, taps from 4x (run 013's layout)              3.250    0.594
-20  8x leaves and gates over six registers (run 014's layout)    3.404    0.556
-=== ========================================================== ======== =========
+== ========================================================== ======== =========
+#  change                                                     max (ns) skew (ns)
+== ========================================================== ======== =========
+1  spokes by query, 8x taps, 4x leaves                        3.270    0.625
+2  leaves 1x to 4x by register count, south hub at its spokes 3.474    0.696
+3  spoke cells chosen on placement estimates                  3.287    0.647
+4  spoke cells chosen on global routes (tree stage)           3.291    0.495
+5  trial 4 on the RTL with closing edges (placement moved)    3.436    0.788
+6  spokes given equal shares of leaf drivers                  3.639    0.746
+7  spoke and tap cell pairs, aimed at the mean                3.423    0.651
+8  pairs chosen by the earliest and latest arrival            3.357    0.601
+9  every spoke aimed at the latest spoke's arrival            3.759    0.716
+10 the bound taken with the strongest cells everywhere        3.596    0.683
+11 second pass aimed at the latest spoke's middle             3.632    0.698
+12 a sixth middle-band spoke (m6)                             3.338    0.622
+13 taps over 400 um instead of 600 um                         3.444    0.798
+14 each tap sized to the median tap delay, then the spokes    3.417    0.664
+15 taps from 8x and 16x only                                  3.322    0.664
+16 sizing moved to the route stage, on its global routes      3.309    0.659
+17 estimates with the kit's maximum extraction rules          3.334    0.654
+18 gates over up to 10 registers                              3.235    0.614
+19 spokes from 1x, taps from 4x (run 013's layout)            3.250    0.594
+20 8x leaves and gates over six registers (run 014's layout)  3.404    0.556
+== ========================================================== ======== =========
 
 What decided it:
 
