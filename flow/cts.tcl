@@ -172,14 +172,13 @@ dict for {spoke at} $spokes {
 
 # TRUNK
 foreach {name driver x y} $clock_trunk {
-    set master $trunk_buffer
     if {[dict exists $spokes $name]} {
         lassign [dict get $spokes $name] x y
     } else {
         set x [expr {round($x * $dbu)}]
         set y [expr {round($y * $dbu)}]
     }
-    set buffer [new_cell $master clock_trunk_$name $x $y]
+    set buffer [new_cell $trunk_buffer clock_trunk_$name $x $y]
     set net [new_clock_net clock_trunk_$name]
     [$buffer findITerm X] connect $net
     dict set trunk_nets $name $net
@@ -216,7 +215,6 @@ dict for {spoke loads} $spoke_loads {
         set net [new_clock_net clock_tap_$taps]
         [$tap findITerm X] connect $net
         [$tap findITerm A] connect [dict get $trunk_nets $spoke]
-        dict lappend spoke_taps $spoke [$tap getName]
         foreach item $group { move_pin [lindex $item 2] $net }
         incr taps
     }
