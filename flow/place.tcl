@@ -67,8 +67,9 @@ if {[llength $failures]} {
 # A tie cell abutting some cells breaks the poly spacing rule (npc.2), so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports
-# The placer's timing repairs run under ideal clocks: they steer the placement but stay out of the netlist, since
-# they kept 2,800 buffers that the built tree did not need. Timing is repaired after the tree.
+# The placer's timing repairs run under ideal clocks: they steer the placement but stay out of the netlist, where
+# they had left 2,800 buffers. The repairs after placement and after the tree buffer what the real wires and clock
+# arrivals need.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # SCAN CHAINS
