@@ -319,6 +319,82 @@ the gated clocks' included, is an estimate at the slow and fast corners. The
 hold repair keeps 0.15 ns of margin at every endpoint, the macro pins among
 them.
 
+Clock activity
+--------------
+
+Each gated clock must get the edges that its enable gives it, and each
+enable must follow the activity that this plan states. We check both with
+the clock activity test (``make activity``). It runs four of the testbench's
+runs unchanged, with every gate cell, every SRAM clock and chip-select pin and
+the sequencer's issue registers read by name:
+
+- workload: five sets of K = 16;
+- code_counts: K = 1, 5 and 16, which leave different lanes idle in the
+  last column group of each row;
+- core_reset: resets during the taps, during a Gram phase (lanes live and
+  ports open) and during a read-out;
+- test_mode_reset, which starts with three edges of scan shift (scan_en
+  and test_mode high, both resets released) before its first reset, and then
+  runs its sets in capture (test_mode high, scan_en low).
+
+The test runs on the RTL and on the routed netlists of both revisions, where
+the clock tree's copies of each gate cell are held to the same rules as the
+cell itself. The bench's own checks must pass as well.
+
+An edge t is a rising edge of clk_core. What decides it is read 0.1 ns before
+it: each gate's enable, each port's chip select, scan_en, the core reset as
+the wrappers see it (from the pin through its synchronizer, or from the pin
+in test mode) and the sequencer's phase, c0 and K registers. A sample is
+issued at t when the sequencer is in its issue phase before t, and it is live
+on lane j when c0 + j < K. A port is accessed at t when its chip select is
+low before t. A clock that rises twice in a cycle, or is unknown, counts as
+neither an edge nor a stopped clock, so it breaks every rule that it meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - rule
+     - gated clocks
+     - an edge at t exactly when
+   * - scan
+     - every gate cell and SRAM clock pin, with scan_en high
+     - always
+   * - gates
+     - every gate cell, with scan_en low
+     - its enable is high before t
+   * - port edges
+     - each of the 16 SRAM clock pins
+     - the port is accessed at t or at t-1 (the closing edge), or the core
+       is in reset at t
+   * - lane stages
+     - stage s of lane j (0 select, 1 operand, 2 partial products, 3 product,
+       4 accumulators)
+     - the sample issued at t-3-s is live on lane j, and no core reset came
+       in between
+   * - quiet start
+     - lane stages and SRAM clock pins, from the end of a core reset to the
+       first issued sample
+     - never for a lane stage, and for a port only at an access or the edge
+       after one
+
+Two more rules judge the chip selects:
+
+- port select: the macro registers its chip select at each of its own edges,
+  and after every edge t a port may still be selected only if t was an
+  access. A port that misses its closing edge keeps its word line on;
+- bank ports: in a Gram phase, port p of bank b is accessed at t exactly when
+  a sample was issued at t-1 and the column that the port serves,
+  c0 + ((b - c0) mod 4) + 4p, has a lane and lies below K. A bank's port 1 is
+  never accessed outside a Gram phase, and no bank port is accessed after a
+  core reset has cleared its enable register.
+
+Sign-off's bench drives and reads the ports only, so it can't see a change
+that alters only the clocks inside. Copies of the RTL with such changes run
+in ``make bad-inputs``, without the block's own assertions as sign-off's
+mutants run, and each must fail this test with the line of the rule that it
+breaks. The test also counts the workload's edges by gate class (see Power).
+
 RTL freeze
 ----------
 
