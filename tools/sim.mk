@@ -158,3 +158,58 @@ scan-shift:
 	echo "chain $(SIM_SCAN_BAD_CHAIN) a flip-flop short: $$last ($$seconds s)"; \
 	[ $$design_ok -eq 1 ] && [ "$$last" = "SCAN FAIL" ] \
 	    && grep -q -E '^chain $(SIM_SCAN_BAD_CHAIN) .* FAIL' $(SIM_SCAN_DIR)/short_chain_run.log
+
+# CLOCK ACTIVITY
+# Every gated clock of the RTL and of the routed netlist against its rules, in four of the bench's runs. A run is the
+# bench's test name, with further plusargs after colons.
+SIM_ACTIVITY_TB := tests/smg_clock_activity_tb.sv
+SIM_ACTIVITY_PROBES := scripts/activity_probes.py
+SIM_ACTIVITY_NETLIST ?= build/flow/final/smg.v
+SIM_ACTIVITY_RUNS ?= workload code_counts core_reset test_mode_reset:scan_edges=3
+SIM_ACTIVITY_DIR ?= $(SIM_BUILD)/activity
+
+.PHONY: activity activity-rtl activity-netlist
+
+# activity_view VIEW SOURCES PROBE_ARGUMENTS
+define activity_view
+mkdir -p $(SIM_ACTIVITY_DIR)/$(1); \
+python3 $(SIM_ACTIVITY_PROBES) --defines $(SIM_INC)/smg_defines.svh $(3) --out $(SIM_ACTIVITY_DIR)/$(1)/activity_probes.svh \
+    || exit 1; \
+failed=0; \
+for run in $(SIM_ACTIVITY_RUNS); do \
+    name=$${run%%:*}; \
+    args=$$(echo "+test=$$run" | sed -e 's/:/ +/g'); \
+    log=$(SIM_ACTIVITY_DIR)/$(1)/$$name.log; \
+    start=$$(date +%s.%N); \
+    $(POPPY_SIM) -I$(SIM_ACTIVITY_DIR)/$(1) $(SIM_KIT_MODELS) $(2) $(SIM_BENCH_FILES) $(SIM_ACTIVITY_TB) \
+        --top smg_clock_activity_tb $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$log.raw 2>&1; status=$$?; \
+    grep -v -E '$(SIM_QUIET)' $$log.raw > $$log; rm -f $$log.raw; \
+    last=$$(grep -v -E '^poppy:' $$log | tail -n 1); \
+    grep -E '^FAIL' $$log; \
+    if [ $$status -eq 0 ] && [ "$$last" = "ACTIVITY PASS" ] && ! grep -q -E '^(%Error|ERROR)|Assertion failed' $$log; then \
+        verdict=PASS; \
+    else \
+        verdict=FAIL; failed=1; \
+    fi; \
+    printf '%s %s %-16s %6.1f s  %s\n' "$$verdict" "$(1)" "$$name" "$$(echo "$$(date +%s.%N) - $$start" | bc)" "$$last"; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+activity-rtl:
+	@$(call activity_view,rtl,$(SIM_RTL_FILES),)
+
+activity-netlist:
+	@test -f $(SIM_ACTIVITY_NETLIST) || { echo "activity: no netlist $(SIM_ACTIVITY_NETLIST)"; exit 1; }
+	@$(call activity_view,netlist,$(SIM_ACTIVITY_NETLIST),--netlist $(SIM_ACTIVITY_NETLIST))
+
+# The workload's table of edges by gate class comes from each view.
+activity:
+	@status=0; \
+	$(MAKE) --no-print-directory activity-rtl || status=1; \
+	$(MAKE) --no-print-directory activity-netlist || status=1; \
+	for view in rtl netlist; do \
+	    echo "$$view, workload:"; \
+	    grep -E '^activity: ' $(SIM_ACTIVITY_DIR)/$$view/workload.log || status=1; \
+	done; \
+	exit $$status
