@@ -235,6 +235,31 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	$(call expect_failure,lane_limit,$(MAKE) -s bench-lanes SIM_CYCLE_LIMIT=3400 SIM_BUILD=$(CASES_DIR)/lane_limit,LANES=6: FIGURE cycles_per_set)
 	$(call expect_failure,implant_spacing,CTS_DB=$(CTS_DB) STAGE_DIR=$(CASES_DIR)/implant_spacing CELL_GDS=$(CELL_GDS) PYTHON_EXE=$(PYTHON_EXE) \
 	    $(call run_pnr,tests/cases/implant_spacing.tcl,$(CASES_DIR)/implant_spacing/check.log),FAIL .* cells break npc.2)
+	$(call activity_case,lane_gate_test_enable,workload,FAIL lane stages: lane 1 accumulator stage .* has an edge .* is not live)
+	$(call activity_case,lane_live_count,code_counts,FAIL lane stages: lane [1-7] .* has an edge .* is not live)
+	$(call activity_case,sram_closing_edge,workload,FAIL port select: u_resp_bank2 port 0 is still selected)
+	$(call activity_case,lane_live_reset,core_reset,FAIL lane stages: lane 0 operand stage .* has an edge .* is not live)
+	$(call activity_case,lane_gate_test_enable_lane5,workload,FAIL lane stages: lane 5 product stage .* has an edge .* is not live)
+	$(call activity_case,buffer_closing_edge,workload,FAIL port select: u_lag0_buf1 port 0 is still selected)
+	$(call activity_case,bank_port1_closing_edge,workload,FAIL port select: u_resp_bank1 port 1 is still selected)
+	$(call activity_case,lane_live_reset_lane6,core_reset,FAIL lane stages: lane 6 accumulator stage .* has an edge .* is not live)
+	$(call activity_case,lane_gate_test_enable_scan,test_mode_reset:scan_edges=3,FAIL scan: g_lane.1..u_lane.u_acc_gate.u_cell has)
+	$(call activity_case,bank_port_count,code_counts,FAIL bank ports: u_resp_bank. port 0 is accessed)
+	$(call activity_case,lane_live_reset_high,workload,FAIL quiet start: lane . operand stage)
+	@mkdir -p $(CASES_DIR)/activity_unnamed_gate
+	sed -e 's/^\( *sky130_fd_sc_hd__sdlclkp_[0-9]* \\u_resp_bank2\.u_clk0_gate\.\)u_cell /\1u_other /' $(NETLIST) \
+	    > $(CASES_DIR)/activity_unnamed_gate/smg.v
+	$(call expect_failure,activity_unnamed_gate,python3 scripts/activity_probes.py --defines rtl/smg_defines.svh \
+	    --netlist $(CASES_DIR)/activity_unnamed_gate/smg.v --out $(CASES_DIR)/activity_unnamed_gate/probes.svh,unreachable gate u_resp_bank2.u_clk0_gate.u_cell)
+
+# activity_case NAME RUN TEXT: the clock activity test on a copy of the RTL with the case's edit, without the block's
+# own assertions
+define activity_case
+	@rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1)
+	@python3 tests/cases/clock_activity_edits.py $(1) $(RTL_LIST) $(CASES_DIR)/$(1)/rtl > $(CASES_DIR)/$(1)/edit.txt
+	$(call expect_failure,$(1),$(MAKE) -s activity-rtl SIM_RTL_LIST=$(CASES_DIR)/$(1)/rtl/files.f SIM_INC=$(CASES_DIR)/$(1)/rtl \
+	    SIM_ACTIVITY_RUNS=$(2):no_design_assertions SIM_ACTIVITY_DIR=$(CASES_DIR)/$(1)/activity,$(3))
+endef
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level below.
@@ -270,6 +295,6 @@ include flow/eco_checks.mk
 # SIGN-OFF
 # Every result from a clean checkout, the project's own checks, then the whole sign-off run.
 .PHONY: signoff
-signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift views eco-checks views-smg_eco
+signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift activity views eco-checks views-smg_eco
 	signoff run signoff/smg.toml
 	signoff run signoff/smg_eco.toml

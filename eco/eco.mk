@@ -34,12 +34,15 @@ $(ECO_GDS): $(ECO_DB) flow/stream_gds.py
 	$(call stream_gds,$(ECO_FINAL_DIR))
 
 # CHECKS
-# The revision's clock report, then its own checks against the base, then their bad inputs.
+# The revision's clock report, then its own checks against the base, then their bad inputs, then the clock activity
+# test on its netlist.
 eco-clock-report: $(ECO_DB)
 	$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(ECO_FINAL_DIR)
 
 eco-checks: eco eco-clock-report
 	$(MAKE) --no-print-directory check-eco eco-bad-inputs
+	$(MAKE) --no-print-directory activity-netlist SIM_ACTIVITY_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
+	    SIM_ACTIVITY_DIR=$(SIM_BUILD)/activity_eco
 
 # PICTURES
 # The northeast corner of the base and of the revision.
