@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan against
 the requirements added the cases in the second table. Release 1.1 changed the
 clocking for power, and its plan had the same review (third table). A reading
-of release 1.0's repository added the last. Each row gives the
+of release 1.0's repository added the fourth, and the survivors of sign-off's
+mutant check in release 1.1's power logic the last. Each row gives the
 failing case, its severity, the fix that the plan or the specification took,
 and the test or run that covers it. Testbench runs are named by their +test
 argument.
@@ -332,3 +333,63 @@ records. Each was fixed in release 1.1's rebuild.
      - The revision's constraints source the committed common file by the
        path that the shift mode resolves to.
      - run 015
+
+Power logic survivors
+---------------------
+
+Sign-off's mutant check notes four survivors in release 1.1's power logic
+(runs 013 to 016). Its bench drives and reads the ports only, and each of the
+four changes only the clocks inside the block, never a port, so no check at
+the ports was found for any of them and the testbench is unchanged. Release
+1.2 adds the clock activity test (plan, Clock activity). A copy of the RTL
+with each survivor's change, and with a change of the same kind at another
+instance, runs in ``make bad-inputs`` without the block's own assertions,
+and each fails the test. Sign-off's mutant check still notes the four as
+survivors and passes with them (28 of 30 and 18 of 20), since its bench sees
+only the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Survivor 10: the test enable of lane 1's accumulator gate inverted, so
+       the gate stays open in functional operation and closes in scan shift.
+     - minor
+     - The clock activity test's gates and lane stages rules.
+     - bad inputs lane_gate_test_enable (workload, lane stages),
+       lane_gate_test_enable_lane5 (lane 5's product gate) and
+       lane_gate_test_enable_scan (scan rule, with scan_en high)
+   * - 2
+     - Survivor 17: code count bit 4 stuck at 1 in the lanes' live compare, so
+       every lane is live for K below 16 (at K = 16 the change has no effect).
+     - minor
+     - The lane stages rule, with K and c0 read from the sequencer's
+       registers rather than from the lanes' live flags.
+     - bad input lane_live_count (code_counts, K = 1 and 5); bank_port_count
+       breaks the bank ports rule with a port enabled for column K
+   * - 3
+     - Survivor 96: bank 2's port 0 loses its closing edge, so the port stays
+       selected after an access. The SRAM model does not show it, and the
+       wrapper's assertion that catches it does not run with mutants.
+     - major
+     - The port select rule models the chip select as the macro registers it
+       at the port's own edges.
+     - bad inputs sram_closing_edge (workload, port select),
+       buffer_closing_edge (a 512-word buffer's port 0) and
+       bank_port1_closing_edge (port 1 of bank 1)
+   * - 4
+     - Survivor 99: lane 0's first live flag without reset, so its operand
+       stage is clocked at the first edges of a core reset that meets a live
+       sample, and from an unknown enable at the first reset after power-up.
+     - minor
+     - The lane stages rule holds every stage closed in reset and clears the
+       expected edges at a reset.
+     - bad inputs lane_live_reset (core_reset, lane stages) and
+       lane_live_reset_lane6 (lane 6's accumulator flag);
+       lane_live_reset_high breaks the quiet start rule

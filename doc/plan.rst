@@ -605,6 +605,16 @@ live flags were to save about 2.7 mW in registers, against about 1 mW for
 the new gate copies. The views fell by 10.4 mW, the registers by 2.9 mW, and
 the gates rose by 3.2 mW.
 
+The clock activity test counts the workload's edges at every gate from the
+end of the first reset to the end of the run (14,996 cycles, run 017). The
+clocks of the banks' ports run in 83.9% of those cycles (port 0) and 59.3%
+(port 1), the output buffers' port 0 in 11.3% and their port 1 only in
+reset, and each of the five lane stages in 67.2%, which is the lanes' share
+of live samples. The gates of the tap store, the codes, the configuration and
+the broadcast store pass under 1% of the edges, the builder's pipeline 8.4%
+and the lane results 1.9%. These are the activities that release 1.1's power
+figures rest on, and the RTL and the routed netlist give the same counts.
+
 The repair buffers (named rebuffer in the netlist) came almost all from the
 timing-driven global placement, which repairs the netlist twice under ideal
 clocks and keeps what it added (17,751 um2, 4.2% of the cell area, at run
