@@ -47,6 +47,32 @@ proc driver_span {drivers} {
     set arrivals [lmap driver $drivers { pin_arrival $driver [driver_output $driver] }]
     list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
+
+# Each cell is tried on the instance in turn and the one that misses least is kept. A later cell wins only if it misses
+# by more than 5 ps less, so that a near tie goes to the weaker cell. The score command returns the miss and then any
+# figures to log. Those come from the winning trial, because the arrivals read once the winner is put back can differ.
+proc best_cell {inst cells score} {
+    set best ""
+    foreach cell $cells {
+        replace_cell [$inst getName] $cell
+        set result [{*}$score]
+        set miss [lindex $result 0]
+        if {$best eq "" || $miss < $best_miss - 0.005} {
+            set best [list $cell {*}[lrange $result 1 end]]
+            set best_miss $miss
+        }
+    }
+    replace_cell [$inst getName] [lindex $best 0]
+    return $best
+}
+proc tap_miss {tap target} {
+    expr {abs([pin_arrival $tap X] - [pin_arrival $tap A] - $target)}
+}
+proc span_miss {drivers target} {
+    lassign [driver_span $drivers] earliest latest
+    list [expr {max(abs($earliest - $target), abs($latest - $target))}] $earliest $latest
+}
+
 set spoke_taps {}
 set spoke_drivers {}
 foreach inst [$block getInsts] {
@@ -63,19 +89,7 @@ set taps [concat {*}[dict values $spoke_taps]]
 set delays [lsort -real [lmap tap $taps { expr {[pin_arrival $tap X] - [pin_arrival $tap A]} }]]
 set tap_target [lindex $delays [expr {[llength $delays] / 2}]]
 set tap_sizes {}
-foreach tap $taps {
-    set best ""
-    foreach cell $tap_cells {
-        replace_cell [$tap getName] $cell
-        set miss [expr {abs([pin_arrival $tap X] - [pin_arrival $tap A] - $tap_target)}]
-        if {$best eq "" || $miss < $best_miss - 0.005} {
-            set best $cell
-            set best_miss $miss
-        }
-    }
-    replace_cell [$tap getName] $best
-    dict incr tap_sizes $best
-}
+foreach tap $taps { dict incr tap_sizes [lindex [best_cell $tap $tap_cells [list tap_miss $tap $tap_target]] 0] }
 puts [format "route: taps sized to %.3f ns: %s" $tap_target $tap_sizes]
 
 # Each spoke then takes the cell that keeps the earliest and the latest arrival at its leaf drivers' outputs nearest
@@ -84,18 +98,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set middles [lmap drivers [dict values $spoke_drivers] { tcl::mathop::/ [tcl::mathop::+ {*}[driver_span $drivers]] 2.0 }]
     set target [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
     dict for {spoke drivers} $spoke_drivers {
-        set best ""
-        foreach cell $spoke_cells {
-            replace_cell [$spoke getName] $cell
-            lassign [driver_span $drivers] earliest latest
-            set miss [expr {max(abs($earliest - $target), abs($latest - $target))}]
-            if {$best eq "" || $miss < $best_miss - 0.005} {
-                set best [list $cell $earliest $latest]
-                set best_miss $miss
-            }
-        }
-        lassign $best cell earliest latest
-        replace_cell [$spoke getName] $cell
+        lassign [best_cell $spoke $spoke_cells [list span_miss $drivers $target]] cell earliest latest
         puts [format "route: pass %d, %s takes %s, %.3f to %.3f ns against %.3f ns" $pass [$spoke getName] $cell \
             $earliest $latest $target]
     }
