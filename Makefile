@@ -148,7 +148,7 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	@cat $(ROUTE_DIR)/reports/summary.txt
 
 # FINISH
-$(eval $(call content_stamp,final,$(PNR_VERSION),$(ROUTE_DB) flow/finish.tcl $(STAGE_COMMON),$(ROUTE_DB)))
+$(eval $(call content_stamp,final,$(PNR_VERSION),$(ROUTE_DB) flow/finish.tcl flow/extraction.tcl $(STAGE_COMMON),$(ROUTE_DB)))
 
 final: $(FINAL_DB)
 

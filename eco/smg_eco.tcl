@@ -167,11 +167,8 @@ write_def $::env(STAGE_DIR)/$::env(TOP).def
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/$::env(TOP).v
 
 # TIMING
-# Only with -for_timing does the extraction reach the timer; the constraints follow it, because the port budgets take
-# the clock's arrival at a register as it stands when they are read.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_checked_sdc $::env(ECO_SDC_FUNC)
-set_propagated_clock [all_clocks]
+source flow/extraction.tcl
+extract_and_constrain $::env(ECO_SDC_FUNC)
 set outputs [get_ports {rd_data[*] rd_set_ready rd_set_codes[*]}]
 set inputs [get_ports {rd_en rd_addr[*] rd_release est_valid est_data[*] est_last}]
 report_checks -path_delay max -corner slow -to $outputs -group_path_count 3 -format full_clock_expanded \

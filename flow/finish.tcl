@@ -50,12 +50,8 @@ write_def $::env(STAGE_DIR)/$::env(TOP).def
 write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/$::env(TOP).v
 
 # TIMING
-# The constraints follow the extraction, because the port budgets take the clock's arrival at a register as it stands
-# when they are read.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+source flow/extraction.tcl
+extract_and_constrain $::env(SDC_FUNC)
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
