@@ -9,6 +9,9 @@ set cts_options {-max_skew 0.3}
 # Before detailed routing, repair sizes every cell for slack and area. An ECO changes only the cells of failing paths.
 set eco_repair_options {-few_cells}
 
+# The closing extraction reaches the timer only with -for_timing.
+set extraction_options {-for_timing}
+
 # Estimates take the kit's maximum extraction rules, which the clock report and sign-off's slow corner extract with;
 # the tree's spokes and taps are sized on them.
 set_extraction_rules_file -flow $::env(RC_RULES_MAX)
