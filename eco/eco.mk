@@ -20,7 +20,7 @@ $(ECO_SDC_FUNC): $(SDC_FILES) eco/smg_func.sdc.patch
 	sed -i -e 's@^source \[file join \[file dirname \[info script\]\] smg_common.sdc\]$$@source constraints/smg_common.sdc@' $@
 	@grep -q '^source constraints/smg_common.sdc$$' $@ || { echo "eco-constraints: common file not found in $@"; exit 1; }
 
-$(eval $(call content_stamp,eco,$(PNR_VERSION),$(FINAL_DB) eco/smg_eco.tcl flow/extraction.tcl flow/implant_spacing.tcl flow/npc_pairs.py $(ECO_SDC_FUNC) $(STAGE_COMMON),$(FINAL_DB) $(ECO_SDC_FUNC)))
+$(eval $(call content_stamp,eco,$(PNR_VERSION),$(FINAL_DB) eco/smg_eco.tcl flow/extraction.tcl flow/pin_side.tcl flow/implant_spacing.tcl flow/npc_pairs.py $(ECO_SDC_FUNC) $(STAGE_COMMON),$(FINAL_DB) $(ECO_SDC_FUNC)))
 
 eco: $(ECO_GDS)
 
