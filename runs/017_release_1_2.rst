@@ -301,6 +301,60 @@ this run, and so is the synthesized netlist. The clock report read clk_core
 3.404 ns and 0.556 ns, clk_cfg 0.933 ns and 0.017 ns, and the revision's
 own checks passed (0 failed of 6), as in run 014 and 015.
 
+Release bars
+------------
+
+``signoff run signoff/smg.toml --release`` and ``signoff run
+signoff/smg_eco.toml --release`` in the main checkout at 4c791db, the
+release commit, which adds this record's first part to 0fb4ba0:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_cycles_per_set=2704 synth_cells=33230 ... power_mw=98.891 period_ns=12.207 setup_slack_ns=0.24884 hold_slack_ns=0.07798 ... exceptions=15
+   SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       17 of 17 items passed
+   figures: ... power_mw=98.888 ... setup_slack_ns=0.24884 hold_slack_ns=0.07798 ... exceptions=15 ... eco_cell_share=0
+   SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+
+The mutant check passed as before, with the same four survivors noted
+(28 of 30 caught over all modules, 18 of 20 in control logic, as in run
+014). signoff/pending is gone, so nothing stood open.
+
+Clean rebuild
+-------------
+
+``make signoff`` at 4c791db in a fresh clone, with an empty build folder and
+an empty HOME, took 97 minutes, beside the two ``--release`` runs and
+the landing checks. It rebuilt both layouts from synthesis, ran
+the project's own checks (floorplan check, bad inputs with the twelve
+activity cases, equivalence, the lane counts, the four-state reset check,
+scan shift through every chain, the clock activity test on the RTL and both
+netlists, views with the model check, the revision's checks and their bad
+inputs), all of which passed, and then both sign-off configurations:
+
+.. code-block:: text
+
+   clock_report PASS clk_core   8661 pins  insertion mean 3.140 max 3.404 ns  skew 0.556 ns  (limits 3.50, 0.60)
+   check_eco: 0 failed of 6
+   SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   figures: synth_cells=33230 cell_area_um2=4.8696e+05 power_mw=98.891 setup_slack_ns=0.24884 hold_slack_ns=0.07798 exceptions=15
+   SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+   figures: power_mw=98.888 setup_slack_ns=0.24884 hold_slack_ns=0.07798 exceptions=15 eco_cell_share=0
+
+The synthesized netlist, the placed, clock-tree and routed DEFs, and the final
+DEFs and netlists of both revisions are identical (cmp) to those of release
+1.1 built at 4481945 in a clean clone in this run, and the figures equal runs
+014 and 015 and the README's. Release 1.0 at 378d91d was also rebuilt in a
+clean clone through its I/O revision (make all eco, 6.4 minutes), and its
+clock report read 3.214 ns and 0.510 ns for clk_core, as in run 008. The layout
+pictures of runs 014 and 015 stand for this run, whose DEFs are the same.
+
+The landing checks (.ci/run) on a clean clone of 4c791db, with HOME unset so
+that the script made an empty one, passed their 12 steps in 19 minutes, the
+clock activity step included.
+
 Not checked
 -----------
 

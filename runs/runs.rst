@@ -163,9 +163,10 @@ Runs
      - 0
      - 486,962
    * - 017
-     - 0fb4ba0
+     - 0fb4ba0, 4c791db
      - clock activity test on the RTL and both netlists, its bad inputs; the
-       folded scripts rebuild release 1.1's layouts exactly
+       folded scripts rebuild release 1.1's layouts exactly; release bars of
+       both revisions and make signoff from a clean clone: SIGNOFF PASS
      - +0.249
      - 0
      - +0.078
