@@ -334,8 +334,9 @@ the sequencer's issue registers read by name:
 - core_reset: resets during the taps, during a Gram phase (lanes live and
   ports open) and during a read-out;
 - test_mode_reset, which starts with three edges of scan shift (scan_en
-  and test_mode high, both resets released) before its first reset, and then
-  runs its sets in capture (test_mode high, scan_en low).
+  and test_mode high, both resets released) and two more with scan_en high
+  in its first reset, and then runs its sets in capture (test_mode high,
+  scan_en low).
 
 The test runs on the RTL and on the routed netlists of both revisions, where
 the clock tree's copies of each gate cell are held to the same rules as the
@@ -344,9 +345,10 @@ cell itself. The bench's own checks must pass as well.
 An edge t is a rising edge of clk_core. What decides it is read 0.1 ns before
 it: each gate's enable, each port's chip select, scan_en, the core reset as
 the wrappers see it (from the pin through its synchronizer, or from the pin
-in test mode) and the sequencer's phase, c0 and K registers. A sample is
-issued at t when the sequencer is in its issue phase before t, and it is live
-on lane j when c0 + j < K. A port is accessed at t when its chip select is
+in test mode) and the sequencer's phase, c0, K, offset and lag registers. A
+sample is issued at t when the sequencer is in its issue phase before t, it
+is live on lane j when c0 + j < K, and it is a group's last when its offset
+is 61 (lag 0) or 45 (lag 1). A port is accessed at t when its chip select is
 low before t. A clock that rises twice in a cycle, or is unknown, counts as
 neither an edge nor a stopped clock, so it breaks every rule that it meets.
 
@@ -372,6 +374,10 @@ neither an edge nor a stopped clock, so it breaks every rule that it meets.
        4 accumulators)
      - the sample issued at t-3-s is live on lane j, and no core reset came
        in between
+   * - lane results
+     - the result registers of each lane
+     - a group's last sample was issued at t-8, live on the lane or not, and
+       no core reset came in between
    * - quiet start
      - lane stages and SRAM clock pins, from the end of a core reset to the
        first issued sample
@@ -385,15 +391,22 @@ Two more rules judge the chip selects:
   access. A port that misses its closing edge keeps its word line on;
 - bank ports: in a Gram phase, port p of bank b is accessed at t exactly when
   a sample was issued at t-1 and the column that the port serves,
-  c0 + ((b - c0) mod 4) + 4p, has a lane and lies below K. A bank's port 1 is
-  never accessed outside a Gram phase, and no bank port is accessed after a
-  core reset has cleared its enable register.
+  c0 + ((b - c0) mod 4) + 4p, has a lane and lies below K, and it is then
+  only read. Outside a Gram phase a bank's port 0 is only written (by the
+  builder) and its port 1 is never accessed, and no bank port is accessed
+  after a core reset has cleared its enable register.
 
 Sign-off's bench drives and reads the ports only, so it can't see a change
 that alters only the clocks inside. Copies of the RTL with such changes run
 in ``make bad-inputs``, without the block's own assertions as sign-off's
 mutants run, and each must fail this test with the line of the rule that it
 breaks. The test also counts the workload's edges by gate class (see Power).
+
+The other gates (tap store, configuration copy, codes, committed
+configuration, broadcast store, builder pipeline) are held only to their own
+enables, and the output buffers' ports only to their chip selects. Nothing
+here states when those enables and chip selects must be high, so a change
+that moves or adds such edges passes this test unless the bench sees it.
 
 RTL freeze
 ----------
