@@ -5,7 +5,7 @@ import re
 import sys
 
 # GATES
-# class, instance, lane, lane stage. In a netlist the names are escaped, and the clock tree adds copies of each gate
+# class, instance, lane, lane stage (the five stages, then the result registers). In a netlist the names are escaped, and the clock tree adds copies of each gate
 # cell (u_cell_copyN) that are checked beside it. A name that the netlist lacks, or a gate cell that the table lacks,
 # stops the script.
 STAGES = [("select", "select"), ("operand", "operand"), ("terms", "partial products"), ("product", "product"),
@@ -24,7 +24,7 @@ def gate_table(lanes):
         for lane in range(lanes):
             table.append((f"lane {name}", f"g_lane[{lane}].u_lane.u_{gate}_gate", lane, stage))
     for lane in range(lanes):
-        table.append(("lane result", f"g_lane[{lane}].u_lane.u_result_gate", lane, -1))
+        table.append(("lane result", f"g_lane[{lane}].u_lane.u_result_gate", lane, len(STAGES)))
     for tap in range(32):
         table.append(("tap store", f"u_est_in.g_tap[{tap}].u_tap_gate", -1, -1))
     table.append(("configuration copy", "u_est_in.u_config_gate", -1, -1))
@@ -43,7 +43,8 @@ PORTS = [(f"u_resp_bank{bank}", port, bank) for bank in range(4) for port in ran
     (buffer, port, -1) for buffer in ("u_lag0_buf0", "u_lag0_buf1", "u_lag1_buf0", "u_lag1_buf1") for port in range(2)
 ]
 
-SEQUENCER = {"gram_state": 2, "c0": 4, "count": 5}
+# sequencer register, width (0 for a single bit)
+SEQUENCER = {"gram_state": 2, "c0": 4, "count": 5, "offset": 6, "lag": 0}
 
 
 def lane_count(defines):
@@ -88,6 +89,8 @@ def main():
             "issuing": f"{rtl_ref('u_sequencer.gram_state')} == 2'd1",
             "c0": rtl_ref("u_sequencer.c0"),
             "count": rtl_ref("u_sequencer.count"),
+            "offset": rtl_ref("u_sequencer.offset"),
+            "lag": rtl_ref("u_sequencer.lag"),
         }
     else:
         view = f"netlist {args.netlist}"
@@ -115,17 +118,20 @@ def main():
                 missing.append(f"macro {wrapper}.u_macro: not in the netlist")
         wires = set(re.findall(r"^\s*wire\s+\\(\S+)\s*;", text, re.M))
         for register, width in SEQUENCER.items():
-            for bit in range(width):
-                if f"u_sequencer.{register}[{bit}]" not in wires:
-                    missing.append(f"register u_sequencer.{register}[{bit}]: no net of that name")
+            for name in [f"u_sequencer.{register}[{bit}]" for bit in range(width)] or [f"u_sequencer.{register}"]:
+                if name not in wires:
+                    missing.append(f"register {name}: no net of that name")
         gate_ref = netlist_ref
         macro_ref = netlist_ref
 
         def bits(register):
             width = SEQUENCER[register]
+            if width == 0:
+                return netlist_ref(f"u_sequencer.{register}")
             return "{" + ", ".join(netlist_ref(f"u_sequencer.{register}[{bit}]") for bit in reversed(range(width))) + "}"
 
-        state = {"issuing": f"{bits('gram_state')} == 2'd1", "c0": bits("c0"), "count": bits("count")}
+        state = {"issuing": f"{bits('gram_state')} == 2'd1", "c0": bits("c0"), "count": bits("count"),
+                 "offset": bits("offset"), "lag": bits("lag")}
 
     if missing:
         for line in missing:
@@ -146,9 +152,12 @@ def main():
         "wire [Gates-1:0] gate_enable;",
         "wire [Ports-1:0] port_clock;",
         "wire [Ports-1:0] port_select_n;",
+        "wire [Ports-1:0] port_write_n;",
         "wire             seq_issuing;",
         "wire [3:0]       seq_c0;",
         "wire [4:0]       seq_count;",
+        "wire [5:0]       seq_offset;",
+        "wire             seq_lag;",
         "string           gate_name [Gates];",
         "int              gate_class [Gates];",
         "int              gate_lane [Gates];",
@@ -166,9 +175,13 @@ def main():
     for index, (wrapper, port, _) in enumerate(PORTS):
         lines.append(f"assign port_clock[{index}] = {macro_ref(wrapper + '.u_macro')}.clk{port};")
         lines.append(f"assign port_select_n[{index}] = {macro_ref(wrapper + '.u_macro')}.csb{port};")
+        write = f"{macro_ref(wrapper + '.u_macro')}.web0" if port == 0 else "1'b1"
+        lines.append(f"assign port_write_n[{index}] = {write};")
     lines.append(f"assign seq_issuing = {state['issuing']};")
     lines.append(f"assign seq_c0 = {state['c0']};")
     lines.append(f"assign seq_count = {state['count']};")
+    lines.append(f"assign seq_offset = {state['offset']};")
+    lines.append(f"assign seq_lag = {state['lag']};")
     lines.append("")
     lines.append("initial begin")
     for index, name in enumerate(classes):

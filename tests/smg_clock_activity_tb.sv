@@ -10,7 +10,7 @@ module smg_clock_activity_tb;
 
   // RULES
 
-  localparam int Rules = 7;
+  localparam int Rules = 8;
   localparam int RuleGates = 0;
   localparam int RuleScan = 1;
   localparam int RulePortEdges = 2;
@@ -18,10 +18,12 @@ module smg_clock_activity_tb;
   localparam int RuleLaneStages = 4;
   localparam int RuleBankPorts = 5;
   localparam int RuleQuietStart = 6;
+  localparam int RuleLaneResults = 7;
   localparam int ReportLimit = 8;     // lines printed for each rule
 
   string stage_name [5] = '{"select", "operand", "partial product", "product", "accumulator"};
-  string rule_name [Rules] = '{"gates", "scan", "port edges", "port select", "lane stages", "bank ports", "quiet start"};
+  string rule_name [Rules] = '{"gates", "scan", "port edges", "port select", "lane stages", "bank ports", "quiet start",
+                               "lane results"};
   int    violations [Rules];
   int    checked [Rules];
 
@@ -62,9 +64,12 @@ module smg_clock_activity_tb;
   // SCAN WINDOW
   // With +scan_edges=N the first N edges shift, with scan_en and test_mode
   // high and both resets released, before the testbench's first reset
-  // reaches the block. The block's own assertions hold for functional
-  // operation only, so they are off while it shifts from an unknown state.
+  // reaches the block. With +scan_reset_edges=M, scan_en then stays high
+  // for M edges of that reset. The block's own assertions hold for
+  // functional operation only, so they are off while it shifts from an
+  // unknown state.
   int scan_edges = 0;
+  int scan_reset_edges = 0;
 
   // The bad inputs run, as sign-off's mutants do, without the block's own
   // assertions.
@@ -82,10 +87,14 @@ module smg_clock_activity_tb;
       force tb.dut.rst_cfg_n = 1'b1;
       repeat (scan_edges) @(posedge clk);
       @(negedge clk);
-      release tb.dut.scan_en;
-      release tb.dut.test_mode;
       release tb.dut.rst_core_n;
       release tb.dut.rst_cfg_n;
+      if ($value$plusargs("scan_reset_edges=%d", scan_reset_edges) && scan_reset_edges > 0) begin
+        repeat (scan_reset_edges) @(posedge clk);
+        @(negedge clk);
+      end
+      release tb.dut.scan_en;
+      release tb.dut.test_mode;
       if (!$test$plusargs("no_design_assertions"))
         $asserton(0, tb.dut);
     end
@@ -114,6 +123,7 @@ module smg_clock_activity_tb;
 
   logic pre_enable [Gates];
   logic pre_select_n [Ports];
+  logic pre_write_n [Ports];
   logic pre_scan;
   logic pre_reset;
   logic pre_reset_any;                // in reset, or reset since the last sample
@@ -129,6 +139,8 @@ module smg_clock_activity_tb;
   // stage edges from that pipeline
   logic [Lanes-1:0] live_pipe [8];
   logic [Lanes-1:0] stage_expect [5];
+  logic             last_pipe [9];      // a group's last sample issued
+  logic             result_expect;
   logic             last_issuing;
   logic [3:0]       last_c0;
   logic [4:0]       last_count;
@@ -164,6 +176,8 @@ module smg_clock_activity_tb;
     end
     for (int d = 0; d < 8; d++)
       live_pipe[d] = '0;
+    for (int d = 0; d < 9; d++)
+      last_pipe[d] = 1'b0;
     for (int p = 0; p < Ports; p++) begin
       port_selected[p] = 1'bx;
       last_access[p] = 1'b0;
@@ -260,7 +274,13 @@ module smg_clock_activity_tb;
         fail(RuleGates, $sformatf("%s has an unknown enable before %s", gate_name[g], at));
       else if (edge_seen !== pre_enable[g])
         fail(RuleGates, $sformatf("%s has %s at %s with its enable %b", gate_name[g], edge_text(edge_seen), at, pre_enable[g]));
-      if (gate_stage[g] >= 0) begin
+      if (gate_stage[g] == 5) begin
+        checked[RuleLaneResults]++;
+        if (edge_seen !== result_expect)
+          fail(RuleLaneResults, $sformatf("lane %0d result registers (%s) have %s at %s, where %s", gate_lane[g], gate_name[g],
+                                          edge_text(edge_seen), at, result_expect === 1'b1 ?
+                                          "a group's last sample reaches them" : "no group ends"));
+      end else if (gate_stage[g] >= 0) begin
         lane = gate_lane[g];
         expected = stage_expect[gate_stage[g]][lane];
         checked[RuleLaneStages]++;
@@ -338,9 +358,13 @@ module smg_clock_activity_tb;
             fail(RuleBankPorts, $sformatf("%s is %s at %s for column %0d (c0 %0d, lane %0d), with K = %0d",
                                           port_name[p], access === 1'b1 ? "accessed" : "not accessed", at,
                                           int'(last_c0) + lane, last_c0, lane, last_count));
+          else if (access === 1'b1 && pre_write_n[p] !== 1'b1)
+            fail(RuleBankPorts, $sformatf("%s is written at %s in a Gram phase", port_name[p], at));
         end else if (last_issuing === 1'b0) begin
           if (port_index[p] == 1 && access !== 1'b0)
             fail(RuleBankPorts, $sformatf("%s is accessed at %s outside a Gram phase", port_name[p], at));
+          else if (access === 1'b1 && pre_write_n[p] !== 1'b0)
+            fail(RuleBankPorts, $sformatf("%s is read at %s outside a Gram phase", port_name[p], at));
         end else if (edge_index > 1) begin
           fail(RuleBankPorts, $sformatf("the sequencer's phase is unknown before the edge ahead of %s", at));
         end
@@ -360,8 +384,10 @@ module smg_clock_activity_tb;
     logic [Lanes-1:0] live;
     for (int g = 0; g < Gates; g++)
       pre_enable[g] = gate_enable[g];
-    for (int p = 0; p < Ports; p++)
+    for (int p = 0; p < Ports; p++) begin
       pre_select_n[p] = port_select_n[p];
+      pre_write_n[p] = port_write_n[p];
+    end
     last_issuing = pre_issuing;
     last_c0 = pre_c0;
     last_count = pre_count;
@@ -377,8 +403,19 @@ module smg_clock_activity_tb;
     if (pre_reset_any) begin
       for (int d = 0; d < 8; d++)
         live_pipe[d] = '0;
+      for (int d = 0; d < 9; d++)
+        last_pipe[d] = 1'b0;
       had_reset = 1'b1;
     end
+    for (int d = 8; d > 0; d--)
+      last_pipe[d] = last_pipe[d - 1];
+    if (pre_issuing === 1'b0)
+      last_pipe[0] = 1'b0;
+    else if (pre_issuing === 1'b1)
+      last_pipe[0] = seq_offset == (seq_lag ? 6'd45 : 6'd61);
+    else
+      last_pipe[0] = 1'bx;
+    result_expect = last_pipe[8];
     for (int d = 7; d > 0; d--)
       live_pipe[d] = live_pipe[d - 1];
     for (int j = 0; j < Lanes; j++) begin
@@ -455,8 +492,9 @@ module smg_clock_activity_tb;
       $display("FAIL run: no sample was issued");
       total++;
     end
-    if (scan_edges > 0 && scan_checked != scan_edges) begin
-      $display("FAIL run: %0d edges judged with scan_en high, where %0d were asked for", scan_checked, scan_edges);
+    if (scan_edges > 0 && scan_checked != scan_edges + scan_reset_edges) begin
+      $display("FAIL run: %0d edges judged with scan_en high, where %0d were asked for", scan_checked,
+               scan_edges + scan_reset_edges);
       total++;
     end
     if (!tb.run_finished || tb.errors != 0) begin

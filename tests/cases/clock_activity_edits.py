@@ -59,6 +59,17 @@ CASES = {
     "lane_live_reset_high": [
         ("smg_lane.sv", "      live_operand <= 1'b0;\n", "      live_operand <= 1'b1;\n"),
     ],
+    "bank_port0_read_idle": [
+        ("smg_sequencer.sv", "port0_live[b] = issuing && {code_row[b], 2'(b)} < count;",
+         "port0_live[b] = {code_row[b], 2'(b)} < count;"),
+    ],
+    "lane_result_idle_hold": LANE_INDEX + [
+        ("smg_lane.sv", "  logic               live_acc;\n", "  logic               live_acc;\n  logic               live_result;\n"),
+        ("smg_lane.sv", "      live_acc <= 1'b0;\n", "      live_acc <= 1'b0;\n      live_result <= 1'b0;\n"),
+        ("smg_lane.sv", "      live_acc <= live_product;\n", "      live_acc <= live_product;\n      live_result <= live_acc;\n"),
+        ("smg_lane.sv", re.compile(r"(u_result_gate \([^;]*?\.enable      \()result_load\)"),
+         r"\1result_load & (INDEX != 6 || live_result))"),
+    ],
     "lane_live_reset_lane6": LANE_INDEX + [
         ("smg_lane.sv", "      live_acc <= 1'b0;\n", "      live_acc <= INDEX == 6 ? live_product : 1'b0;\n"),
     ],
