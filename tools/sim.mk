@@ -165,7 +165,7 @@ scan-shift:
 SIM_ACTIVITY_TB := tests/smg_clock_activity_tb.sv
 SIM_ACTIVITY_PROBES := scripts/activity_probes.py
 SIM_ACTIVITY_NETLIST ?= build/flow/final/smg.v
-SIM_ACTIVITY_RUNS ?= workload code_counts core_reset test_mode_reset:scan_edges=3
+SIM_ACTIVITY_RUNS ?= workload code_counts core_reset test_mode_reset:scan_edges=3:scan_reset_edges=2
 SIM_ACTIVITY_DIR ?= $(SIM_BUILD)/activity
 
 .PHONY: activity activity-rtl activity-netlist
