@@ -246,6 +246,8 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	$(call activity_case,lane_gate_test_enable_scan,test_mode_reset:scan_edges=3,FAIL scan: g_lane.1..u_lane.u_acc_gate.u_cell has)
 	$(call activity_case,bank_port_count,code_counts,FAIL bank ports: u_resp_bank. port 0 is accessed)
 	$(call activity_case,lane_live_reset_high,workload,FAIL quiet start: lane . operand stage)
+	$(call activity_case,bank_port0_read_idle,code_counts,FAIL bank ports: u_resp_bank. port 0 is read at .* outside a Gram phase)
+	$(call activity_case,lane_result_idle_hold,workload,FAIL lane results: lane 6 result registers .* have no edge)
 	@mkdir -p $(CASES_DIR)/activity_unnamed_gate
 	sed -e 's/^\( *sky130_fd_sc_hd__sdlclkp_[0-9]* \\u_resp_bank2\.u_clk0_gate\.\)u_cell /\1u_other /' $(NETLIST) \
 	    > $(CASES_DIR)/activity_unnamed_gate/smg.v
