@@ -173,6 +173,16 @@ Runs
      - as runs 014 and 015
      - 0
      - 486,962
+   * - 018
+     - 93019f4
+     - clock activity test against 27 own changes of the power logic; rules
+       for lane results and bank port reads and writes added
+     - +0.249
+     - 0
+     - +0.078
+     - as runs 014 and 015
+     - 0
+     - 486,962
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
@@ -182,5 +192,5 @@ table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
 catches every drawn mutant), 008 (die at the origin), 009 (the I/O
 revision), 010 (release 1.0), 011 (release 1.0's power by class), 012 (the
 clock tree trials of release 1.1), 013 (clock-pin slew), 014 (release 1.1
-base), 015 (its I/O revision), 016 (release 1.1) and 017 (release 1.2, the
-clock activity test).
+base), 015 (its I/O revision), 016 (release 1.1), 017 (release 1.2, the
+clock activity test) and 018 (the activity test against changes of our own).
