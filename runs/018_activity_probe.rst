@@ -129,6 +129,9 @@ cases. The 27 changes against the test at 93019f4:
        netlist view stops on a gate cell that the table lacks (not run for
        this change)
 
+The landing checks (.ci/run) on a clean clone of 0696dfb, with HOME unset,
+passed their 12 steps in 19 minutes.
+
 What stays open
 ---------------
 
