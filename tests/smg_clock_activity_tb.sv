@@ -135,12 +135,11 @@ module smg_clock_activity_tb;
   int   gate_seen [Gates];
   int   port_seen [Ports];
 
-  // Per edge: the lanes live in the sample issued at it, and the expected
-  // stage edges from that pipeline
+  // Per edge: the lanes live in the sample issued at it, and whether it was
+  // a group's last. Stage s expects the entry 3 + s edges back, the results
+  // the entry 8 edges back.
   logic [Lanes-1:0] live_pipe [8];
-  logic [Lanes-1:0] stage_expect [5];
-  logic             last_pipe [9];      // a group's last sample issued
-  logic             result_expect;
+  logic             last_pipe [9];
   logic             last_issuing;
   logic [3:0]       last_c0;
   logic [4:0]       last_count;
@@ -276,13 +275,13 @@ module smg_clock_activity_tb;
         fail(RuleGates, $sformatf("%s has %s at %s with its enable %b", gate_name[g], edge_text(edge_seen), at, pre_enable[g]));
       if (gate_stage[g] == 5) begin
         checked[RuleLaneResults]++;
-        if (edge_seen !== result_expect)
+        if (edge_seen !== last_pipe[8])
           fail(RuleLaneResults, $sformatf("lane %0d result registers (%s) have %s at %s, where %s", gate_lane[g], gate_name[g],
-                                          edge_text(edge_seen), at, result_expect === 1'b1 ?
+                                          edge_text(edge_seen), at, last_pipe[8] === 1'b1 ?
                                           "a group's last sample reaches them" : "no group ends"));
       end else if (gate_stage[g] >= 0) begin
         lane = gate_lane[g];
-        expected = stage_expect[gate_stage[g]][lane];
+        expected = live_pipe[3 + gate_stage[g]][lane];
         checked[RuleLaneStages]++;
         if (edge_seen !== expected)
           fail(RuleLaneStages, $sformatf("lane %0d %s stage (%s) has %s at %s, where the lane's sample %s",
@@ -415,7 +414,6 @@ module smg_clock_activity_tb;
       last_pipe[0] = seq_offset == (seq_lag ? 6'd45 : 6'd61);
     else
       last_pipe[0] = 1'bx;
-    result_expect = last_pipe[8];
     for (int d = 7; d > 0; d--)
       live_pipe[d] = live_pipe[d - 1];
     for (int j = 0; j < Lanes; j++) begin
@@ -427,8 +425,6 @@ module smg_clock_activity_tb;
         live[j] = 1'bx;
     end
     live_pipe[0] = live;
-    for (int s = 0; s < 5; s++)
-      stage_expect[s] = live_pipe[3 + s];
 
     // Quiet from the first edge out of reset to the first issued sample
     if (pre_reset) begin
