@@ -15,6 +15,19 @@ def wrapper_case(module):
     return [(f"{module}.sv", "  parameter bit READ_PORT1 = 1\n", "  parameter bit READ_PORT1 = 1,\n  parameter bit CASE_EDIT = 0\n")]
 
 
+def bank_instance(bank):
+    return ("smg.sv", f"  smg_sram_256x32 u_resp_bank{bank} (\n",
+            f"  smg_sram_256x32 #(\n    .CASE_EDIT (1'b1)\n  ) u_resp_bank{bank} (\n")
+
+
+def closing_edge_removed(module, port, instance):
+    return wrapper_case(module) + [
+        (f"{module}.sv", f"assign clk{port}_enable = en{port} | en{port}_last | ~rst_n;",
+         f"assign clk{port}_enable = en{port} | (en{port}_last & !CASE_EDIT) | ~rst_n;"),
+        instance,
+    ]
+
+
 def gate_test_enable(gate, lane):
     return LANE_INDEX + [
         ("smg_lane.sv", re.compile(rf"(u_{gate}_gate \([^;]*?\.test_enable \()test_enable\)"),
@@ -29,27 +42,16 @@ CASES = {
         ("smg_sequencer.sv", "column_live[j] = issuing && {1'b0, c0} + 5'(j) < count;",
          "column_live[j] = issuing && {1'b0, c0} + 5'(j) < {1'b1, count[3:0]};"),
     ],
-    "sram_closing_edge": wrapper_case("smg_sram_256x32") + [
-        ("smg_sram_256x32.sv", "assign clk0_enable = en0 | en0_last | ~rst_n;",
-         "assign clk0_enable = en0 | (en0_last & !CASE_EDIT) | ~rst_n;"),
-        ("smg.sv", "  smg_sram_256x32 u_resp_bank2 (\n", "  smg_sram_256x32 #(\n    .CASE_EDIT (1'b1)\n  ) u_resp_bank2 (\n"),
-    ],
+    "sram_closing_edge": closing_edge_removed("smg_sram_256x32", 0, bank_instance(2)),
     "lane_live_reset": LANE_INDEX + [
         ("smg_lane.sv", "      live_operand <= 1'b0;\n", "      live_operand <= INDEX == 0 ? live : 1'b0;\n"),
     ],
     # The same kinds at other instances
     "lane_gate_test_enable_lane5": gate_test_enable("product", 5),
-    "buffer_closing_edge": wrapper_case("smg_sram_512x32") + [
-        ("smg_sram_512x32.sv", "assign clk0_enable = en0 | en0_last | ~rst_n;",
-         "assign clk0_enable = en0 | (en0_last & !CASE_EDIT) | ~rst_n;"),
-        ("smg.sv", "    .READ_PORT1  (1'b0)\n  ) u_lag0_buf1 (\n",
-         "    .READ_PORT1  (1'b0),\n    .CASE_EDIT   (1'b1)\n  ) u_lag0_buf1 (\n"),
-    ],
-    "bank_port1_closing_edge": wrapper_case("smg_sram_256x32") + [
-        ("smg_sram_256x32.sv", "assign clk1_enable = en1 | en1_last | ~rst_n;",
-         "assign clk1_enable = en1 | (en1_last & !CASE_EDIT) | ~rst_n;"),
-        ("smg.sv", "  smg_sram_256x32 u_resp_bank1 (\n", "  smg_sram_256x32 #(\n    .CASE_EDIT (1'b1)\n  ) u_resp_bank1 (\n"),
-    ],
+    "buffer_closing_edge": closing_edge_removed("smg_sram_512x32", 0, (
+        "smg.sv", "    .READ_PORT1  (1'b0)\n  ) u_lag0_buf1 (\n",
+        "    .READ_PORT1  (1'b0),\n    .CASE_EDIT   (1'b1)\n  ) u_lag0_buf1 (\n")),
+    "bank_port1_closing_edge": closing_edge_removed("smg_sram_256x32", 1, bank_instance(1)),
     # The rules that the kinds above leave unbroken
     "lane_gate_test_enable_scan": gate_test_enable("acc", 1),
     "bank_port_count": [
