@@ -42,11 +42,11 @@ $(SIM_RUN_LIST): design.json
 	@mkdir -p $(@D)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
-# sim_judge LOG STATUS: the last line of the bench's own output decides, and any error fails.
+# sim_judge LOG STATUS VERDICT: the last line of the bench's own output must be VERDICT, and any error fails.
 # Lines starting with "- " are Verilator's closing report, lines starting with "poppy:" are Poppy's summary.
 define sim_judge
 last=$$(grep -v -E -e '^- ' -e '^poppy:' $(1) | tail -n 1); \
-if [ "$(2)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '^(%Error|ERROR)|BENCH FAIL|Assertion failed' $(1); then \
+if [ "$(2)" = 0 ] && [ "$$last" = "$(3)" ] && ! grep -q -E '^(%Error|ERROR)|BENCH FAIL|Assertion failed' $(1); then \
     verdict=PASS; passed=$$((passed + 1)); \
 else \
     verdict=FAIL; failed=$$((failed + 1)); \
@@ -64,7 +64,7 @@ while read -r args; do \
     $(2) $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$log.raw 2>&1; status=$$?; \
     end=$$(date +%s.%N); \
     grep -v -E '$(SIM_QUIET)' $$log.raw > $$log; rm -f $$log.raw; \
-    $(call sim_judge,$$log,$$status); \
+    $(call sim_judge,$$log,$$status,BENCH PASS); \
     printf '%s %-24s %6.1f s  %s\n' "$$verdict" "$$name" "$$(echo "$$end - $$start" | bc)" "$$(grep -h '^FIGURE' $$log)"; \
 done < $(SIM_RUN_LIST); \
 printf 'all runs %.1f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
@@ -175,7 +175,7 @@ define activity_view
 mkdir -p $(SIM_ACTIVITY_DIR)/$(1); \
 python3 $(SIM_ACTIVITY_PROBES) --defines $(SIM_INC)/smg_defines.svh $(3) --out $(SIM_ACTIVITY_DIR)/$(1)/activity_probes.svh \
     || exit 1; \
-failed=0; \
+passed=0; failed=0; \
 for run in $(SIM_ACTIVITY_RUNS); do \
     name=$${run%%:*}; \
     args=$$(echo "+test=$$run" | sed -e 's/:/ +/g'); \
@@ -184,13 +184,8 @@ for run in $(SIM_ACTIVITY_RUNS); do \
     $(POPPY_SIM) -I$(SIM_ACTIVITY_DIR)/$(1) $(SIM_KIT_MODELS) $(2) $(SIM_BENCH_FILES) $(SIM_ACTIVITY_TB) \
         --top smg_clock_activity_tb $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$log.raw 2>&1; status=$$?; \
     grep -v -E '$(SIM_QUIET)' $$log.raw > $$log; rm -f $$log.raw; \
-    last=$$(grep -v -E '^poppy:' $$log | tail -n 1); \
     grep -E '^FAIL' $$log; \
-    if [ $$status -eq 0 ] && [ "$$last" = "ACTIVITY PASS" ] && ! grep -q -E '^(%Error|ERROR)|Assertion failed' $$log; then \
-        verdict=PASS; \
-    else \
-        verdict=FAIL; failed=1; \
-    fi; \
+    $(call sim_judge,$$log,$$status,ACTIVITY PASS); \
     printf '%s %s %-16s %6.1f s  %s\n' "$$verdict" "$(1)" "$$name" "$$(echo "$$(date +%s.%N) - $$start" | bc)" "$$last"; \
 done; \
 [ $$failed -eq 0 ]
