@@ -652,6 +652,134 @@ on a first stage. The clock gates' test enable is scan_en; test_mode hands
 the resets to their pins. ``make scan-shift`` flushes a random pattern
 through every chain of the routed netlist.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a change of function found after the
+base layers are made can be done in metal only. We size them for a change of
+a few gates and one or two flip-flops in any unit, made from the cells of the
+nearest cluster.
+
+Mix. A cluster holds 16 spares and one tie cell. The gates are those the
+logic uses most (nand2, nor2, xor2, xnor2, o21ai, a21oi and inverters make up
+about a third of the routed cells), at the 2x drive where the library has one, because
+a spare drives a longer wire than the cell it stands in for. The flip-flop is
+the logic's own scan flop with reset, sdfrtp_1 (1,054 of the logic's 8,764
+flops). Tying its reset high later gives a flop without reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - in a cluster
+     - for
+   * - inv_2, inv_4
+     - 2, 1
+     - inversion, a local load
+   * - buf_2, buf_4
+     - 1, 1
+     - a delay or a longer wire
+   * - nand2_2, nor2_2, and2_2, or2_2
+     - 1 each
+     - two-input logic
+   * - a21oi_2, o21ai_2
+     - 1 each
+     - AND-OR and OR-AND forms, an enable on a term
+   * - mux2_2, xor2_1, xnor2_1
+     - 1 each
+     - selects, parity and compares
+   * - sdfrtp_1
+     - 2
+     - a new register or a retimed bit
+   * - conb_1
+     - 1
+     - ties every input of the cluster
+
+A cluster takes 165.2 um2 and 132 sites of cells. The spare stage packs it
+into a window of 60 sites by 3 rows, widest cells first, with a free site
+beside every cell so that no spare breaks npc.2 with its neighbour.
+
+Count. There are 35 clusters: 20 in the units' regions and 15 spread over the
+rest. That is 595 instances (560 spares and 35 tie cells) and 5,781 um2, or
+1.66% of the 35,796 instances and 1.28% of the cell area at placement, and
+1.53% of the instances and 1.16% of the cell area as routed. Utilization at
+placement is 44.98% without them and 45.10% with them, so the outline stands.
+
+Where they go. Each unit keeps its registers' instance names, so its region
+is read from them. A unit's cluster goes to the free window nearest the median
+of its registers. The builder, sequencer and estimate port, which are each
+more than 1 mm long, get two clusters, split at their median along the longer
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - unit
+   * - lane0 to lane7
+     - g_lane[0..7].u_lane, one a lane
+   * - builder0, builder1
+     - u_builder
+   * - sequencer0, sequencer1
+     - u_sequencer
+   * - registers, bridge
+     - u_regs, u_cfg_bridge (clk_cfg)
+   * - writer
+     - u_row_writer
+   * - broadcast
+     - u_bcast
+   * - estimate0, estimate1
+     - u_est_in
+   * - readeast
+     - u_read_port, beside its cells at the east edge
+   * - readnorth
+     - u_read_port, 20 um below the north edge above its cells, where the I/O
+       revision's pins are
+   * - spread00 to spread14
+     - the logic farthest from every cluster
+
+The spread clusters are added one at a time at the logic cell farthest from
+every cluster, until none is more than 400 um away along the axes. That reach
+keeps a spare's new wire to about 80 fF, which a 2x spare drives in about
+0.1 ns at the slow corner (an estimate from the wire and cell views, not a
+timed change). The clusters go to the windows nearest their targets; a target
+inside a bank channel moves out to the channel's mouth. On the release layout
+the farthest logic cell is 392 um from its nearest complete cluster.
+
+Connections. Every input is tied to the tie cell of its own cluster: the
+gates' inputs to its high output, the flip-flops' data, scan data, scan
+enable, clock and reset to its low output. Every output is left open. The
+scan chains are stitched at placement, before the spares exist, and a spare's
+scan enable is tied low, so the 70 spare flip-flops stay outside the chains.
+
+The spare flip-flops' clocks are tied off, not joined to the tree. Joined,
+they would add 70 sinks to the leaf groups that the tree balances and be
+clocked in every cycle, about 0.3 mW at the rate of a free-running lane
+register, against a power margin of about 1 mW. Tied, they cost nothing until
+used. A change that uses one joins its clock pin to the nearest leaf net of
+its domain, a leaf buffer's or gate copy's output, which adds one pin (2.4
+fF) and the new wire to that leaf, and is then checked with the clock report
+for insertion and skew. The reset pin is tied low, so the flop holds 0. A
+change joins it to its domain's synchronized reset, or ties it high.
+
+Names. A spare is spare_CLUSTER_CELL_N (spare_lane7_nand2_2_0), the tie cell
+spare_CLUSTER_tie, and the tie nets spare_CLUSTER_high and spare_CLUSTER_low.
+The flow, the checks and sign-off's configuration find them by the pattern
+spare_*, which matches nothing else in the netlist.
+
+Protection. The spare stage runs between placement and the tree and saves its
+own database, from which the tree stage starts. The clusters are placed FIRM
+and the logic is legalized around them (about 480 cells moved, by at most 14
+um), then repaired again. The gates and tie cells and the tie nets are
+dont_touch, so repair and resizing leave them alone. The flip-flops are left
+free of dont_touch, since the tree builder (which builds clk_cfg's tree)
+stops on a held flip-flop. No repair acts on them, because their pins are all
+tied and their outputs open. Where a spare and a logic cell break npc.2
+together, the logic cell moves. The final stage holds every spare to the list
+that the spare stage wrote (cell, location, orientation, FIRM) and fails on
+any difference, and the floorplan check holds the placed spares to this
+section.
+
 I/O revision
 ------------
 
