@@ -41,6 +41,8 @@ FLOORPLAN_DIR := $(BUILD)/flow/floorplan
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
 PLACE_DIR := $(BUILD)/flow/place
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
+SPARES_DIR := $(BUILD)/flow/spares
+SPARES_DB := $(SPARES_DIR)/$(TOP).odb
 CTS_DIR := $(BUILD)/flow/cts
 CTS_DB := $(CTS_DIR)/$(TOP).odb
 ROUTE_DIR := $(BUILD)/flow/route
@@ -50,16 +52,17 @@ FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 STAMPS := $(BUILD)/flow/stamps
 
-export TOP RTL_LIST TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_RULES_MAX PLATFORM_DIR SYNTH_DIR NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB
+export TOP RTL_LIST TECH_LEF CELL_LEF LIB_SLOW LIB_FAST RC_RULES_MAX PLATFORM_DIR SYNTH_DIR NETLIST FLOORPLAN_DB PLACE_DB SPARES_DB CTS_DB \
+    ROUTE_DB
 export SRAM_LEFS := $(SRAM_LEFS)
 export SRAM_LIBS := $(SRAM_LIBS)
 export SDC_FUNC
 
-.PHONY: all synth floorplan place cts route final gds picture route-picture check-floorplan clock-report bad-inputs equiv \
+.PHONY: all synth floorplan place spares cts route final gds picture route-picture check-floorplan clock-report bad-inputs equiv \
     clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place picture check-floorplan gds route-picture clock-report
+all: spares picture check-floorplan gds route-picture clock-report
 
 # A stage is redone when the content of its inputs changes: each stamp holds a hash of them and of the tool's version,
 # and is rewritten only when that hash changes. Inputs that other rules make come up to date before they are hashed.
@@ -124,9 +127,20 @@ $(PLACE_DB): $(STAMPS)/place.sha
 	    || { grep -E 'FAIL|ERROR' $(PLACE_DIR)/place.log; exit 1; }
 	@cat $(PLACE_DIR)/reports/summary.txt
 
+# SPARE CELLS
+$(eval $(call content_stamp,spares,$(PNR_VERSION),$(PLACE_DB) flow/spares.tcl flow/implant_spacing.tcl flow/npc_pairs.py $(FLOW_COMMON) $(PNR_SETUP),$(PLACE_DB)))
+
+spares: $(SPARES_DB)
+
+$(SPARES_DB): $(STAMPS)/spares.sha
+	@rm -rf $(SPARES_DIR) && mkdir -p $(SPARES_DIR)
+	STAGE_DIR=$(SPARES_DIR) CELL_GDS=$(CELL_GDS) PYTHON_EXE=$(PYTHON_EXE) $(call run_pnr,flow/spares.tcl,$(SPARES_DIR)/spares.log) \
+	    || { grep -E 'FAIL|ERROR' $(SPARES_DIR)/spares.log; exit 1; }
+	@cat $(SPARES_DIR)/reports/summary.txt
+
 # CLOCK TREE
 STAGE_COMMON := flow/corners.tcl flow/constraints.tcl $(FLOW_COMMON) $(PNR_SETUP) $(SDC_FILES) $(SRAM_LIBS)
-$(eval $(call content_stamp,cts,$(PNR_VERSION),$(PLACE_DB) flow/cts.tcl $(STAGE_COMMON),$(PLACE_DB)))
+$(eval $(call content_stamp,cts,$(PNR_VERSION),$(SPARES_DB) flow/cts.tcl $(STAGE_COMMON),$(SPARES_DB)))
 
 cts: $(CTS_DB)
 
@@ -148,13 +162,14 @@ $(ROUTE_DB): $(STAMPS)/route.sha
 	@cat $(ROUTE_DIR)/reports/summary.txt
 
 # FINISH
-$(eval $(call content_stamp,final,$(PNR_VERSION),$(ROUTE_DB) flow/finish.tcl flow/extraction.tcl $(STAGE_COMMON),$(ROUTE_DB)))
+SPARE_LIST := $(SPARES_DIR)/reports/spare_cells.csv
+$(eval $(call content_stamp,final,$(PNR_VERSION),$(ROUTE_DB) $(SPARE_LIST) flow/finish.tcl flow/extraction.tcl $(STAGE_COMMON),$(ROUTE_DB)))
 
 final: $(FINAL_DB)
 
 $(FINAL_DB): $(STAMPS)/final.sha
 	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
-	STAGE_DIR=$(FINAL_DIR) $(call run_pnr,flow/finish.tcl,$(FINAL_DIR)/finish.log) \
+	STAGE_DIR=$(FINAL_DIR) SPARE_LIST=$(SPARE_LIST) $(call run_pnr,flow/finish.tcl,$(FINAL_DIR)/finish.log) \
 	    || { grep -E 'FAIL|ERROR' $(FINAL_DIR)/finish.log; exit 1; }
 	@cat $(FINAL_DIR)/reports/summary.txt
 
@@ -174,11 +189,11 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 	$(call stream_gds,$(FINAL_DIR))
 
 # PICTURES
-picture: $(PLACE_DIR)/$(TOP).png
+picture: $(SPARES_DIR)/$(TOP).png
 route-picture: $(FINAL_DIR)/$(TOP).png
 
-$(PLACE_DIR)/$(TOP).png: $(PLACE_DB) flow/picture.tcl
-	DEF=$(PLACE_DIR)/$(TOP).def IMAGE_DIR=$(PLACE_DIR) $(call run_openroad,flow/picture.tcl,$(PLACE_DIR)/picture.log)
+$(SPARES_DIR)/$(TOP).png: $(SPARES_DB) flow/picture.tcl
+	DEF=$(SPARES_DIR)/$(TOP).def IMAGE_DIR=$(SPARES_DIR) $(call run_openroad,flow/picture.tcl,$(SPARES_DIR)/picture.log)
 
 $(FINAL_DIR)/$(TOP).png: $(FINAL_DB) flow/picture.tcl
 	DEF=$(FINAL_DIR)/$(TOP).def IMAGE_DIR=$(FINAL_DIR) $(call run_openroad,flow/picture.tcl,$(FINAL_DIR)/picture.log)
@@ -193,10 +208,10 @@ clock-report: $(CLOCK_DIR)/$(TOP).odb
 	@grep -E '^clock_report' $(CLOCK_DIR)/clock_report.log
 
 # FLOORPLAN CHECK
-check-floorplan: $(PLACE_DB)
-	DEF=$(PLACE_DIR)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log) \
-	    || { cat $(PLACE_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^check_floorplan' $(PLACE_DIR)/check_floorplan.log
+check-floorplan: $(SPARES_DB)
+	DEF=$(SPARES_DIR)/$(TOP).def $(call run_pnr,scripts/check_floorplan.tcl,$(SPARES_DIR)/check_floorplan.log) \
+	    || { cat $(SPARES_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^check_floorplan' $(SPARES_DIR)/check_floorplan.log
 
 # BAD INPUTS
 # Each case must stop its stage with the failure named beside it.
@@ -212,7 +227,7 @@ endef
 place_case = STAGE_DIR=$(CASES_DIR)/$(1) $(2) $(call run_pnr,flow/place.tcl,$(CASES_DIR)/$(1)/place.log)
 edit_case = FLOORPLAN_DB=$(FLOORPLAN_DB) CASE_DB=$(CASES_DIR)/$(1)/floorplan.odb $(call run_pnr,tests/cases/$(1).tcl,$(CASES_DIR)/$(1)/edit.log)
 
-bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
+bad-inputs: $(FLOORPLAN_DB) $(SPARES_DB) $(CTS_DB) $(ROUTE_DB)
 	@rm -rf $(CASES_DIR)
 	$(call expect_failure,unconstrained_endpoint,$(call place_case,unconstrained_endpoint,SDC_FUNC=tests/cases/unconstrained_endpoint.sdc),FAIL unconstrained endpoints)
 	$(call expect_failure,unmatched_constraint,$(call place_case,unmatched_constraint,SDC_FUNC=tests/cases/unmatched_constraint.sdc),matches nothing)
@@ -221,15 +236,26 @@ bad-inputs: $(FLOORPLAN_DB) $(PLACE_DB) $(CTS_DB)
 	$(call expect_failure,overlapping_macro,$(call place_case,overlapping_macro,FLOORPLAN_DB=$(CASES_DIR)/overlapping_macro/floorplan.odb),FAIL macros .* overlap)
 	@$(call edit_case,open_supply)
 	$(call expect_failure,open_supply,$(call place_case,open_supply,FLOORPLAN_DB=$(CASES_DIR)/open_supply/floorplan.odb),FAIL supply pin)
-	$(call expect_failure,floorplan_settings,DEF=$(PLACE_DIR)/$(TOP).def CHECK_SETTINGS=tests/cases/floorplan_settings.tcl \
+	$(call expect_failure,floorplan_settings,DEF=$(SPARES_DIR)/$(TOP).def CHECK_SETTINGS=tests/cases/floorplan_settings.tcl \
 	    $(call run_pnr,scripts/check_floorplan.tcl,$(CASES_DIR)/floorplan_settings/check.log),FAIL bank_row)
 	@for item in outline margin north_row utilization; do \
 	    grep -m 1 "FAIL $$item " $(CASES_DIR)/floorplan_settings/run.log || { echo "floorplan_settings: no $$item failure"; exit 1; }; \
 	done
 	@mkdir -p $(CASES_DIR)/old_die_box
-	sed -f tests/cases/old_die_box.sed $(PLACE_DIR)/$(TOP).def > $(CASES_DIR)/old_die_box/$(TOP).def
+	sed -f tests/cases/old_die_box.sed $(SPARES_DIR)/$(TOP).def > $(CASES_DIR)/old_die_box/$(TOP).def
 	$(call expect_failure,old_die_box,DEF=$(CASES_DIR)/old_die_box/$(TOP).def \
 	    $(call run_pnr,scripts/check_floorplan.tcl,$(CASES_DIR)/old_die_box/check.log),FAIL die )
+	@mkdir -p $(CASES_DIR)/spare_cluster_removed $(CASES_DIR)/spare_input_open $(CASES_DIR)/spare_moved
+	@for edit in spare_cluster_removed spare_input_open; do \
+	    CASE_DEF=$(CASES_DIR)/$$edit/$(TOP).def $(call run_pnr,tests/cases/$$edit.tcl,$(CASES_DIR)/$$edit/edit.log) || exit 1; \
+	done
+	$(call expect_failure,spare_cluster_removed,DEF=$(CASES_DIR)/spare_cluster_removed/$(TOP).def \
+	    $(call run_pnr,scripts/check_floorplan.tcl,$(CASES_DIR)/spare_cluster_removed/check.log),FAIL spare_clusters .* missing: lane7)
+	$(call expect_failure,spare_input_open,DEF=$(CASES_DIR)/spare_input_open/$(TOP).def \
+	    $(call run_pnr,scripts/check_floorplan.tcl,$(CASES_DIR)/spare_input_open/check.log),FAIL spare_inputs .* spare_sequencer0_nand2_2_0/A)
+	awk -f tests/cases/spare_moved.awk $(SPARE_LIST) > $(CASES_DIR)/spare_moved/spare_cells.csv
+	$(call expect_failure,spare_moved,STAGE_DIR=$(CASES_DIR)/spare_moved SPARE_LIST=$(CASES_DIR)/spare_moved/spare_cells.csv \
+	    $(call run_pnr,flow/finish.tcl,$(CASES_DIR)/spare_moved/finish.log),FAIL spare cells changed: .*spare_lane7_inv_2_0)
 	$(call expect_failure,clock_limits,DEF=$(CTS_DIR)/$(TOP).def REPORT=$(CASES_DIR)/clock_limits/arrivals.txt CHECK_SETTINGS=tests/cases/clock_limits.tcl \
 	    $(call run_openroad,scripts/clock_report.tcl,$(CASES_DIR)/clock_limits/report.log),clock_report FAIL clk_core)
 	$(call expect_failure,lane_limit,$(MAKE) -s bench-lanes SIM_CYCLE_LIMIT=3400 SIM_BUILD=$(CASES_DIR)/lane_limit,LANES=6: FIGURE cycles_per_set)
@@ -265,7 +291,7 @@ endef
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level below.
-# EQUIV_NETLIST may name a layout's netlist instead, such as $(PLACE_DIR)/$(TOP).v.
+# EQUIV_NETLIST may name a layout's netlist instead, such as $(SPARES_DIR)/$(TOP).v.
 EQUIV_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 EQUIV_NETLIST ?= $(NETLIST)
 
@@ -281,7 +307,7 @@ equiv: $(EQUIV_NETLIST)
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_DIR)/equiv.log); status=$$?; tail -5 $(EQUIV_DIR)/equiv.log; exit $$status
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(BUILD)/flow/floorplan $(BUILD)/flow/place $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/equiv
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow/floorplan $(BUILD)/flow/place $(SPARES_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/equiv
 
 # BENCH
 # Simulation targets come from their own include.

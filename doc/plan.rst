@@ -769,7 +769,7 @@ spare_*, which matches nothing else in the netlist.
 
 Protection. The spare stage runs between placement and the tree and saves its
 own database, from which the tree stage starts. The clusters are placed FIRM
-and the logic is legalized around them (about 480 cells moved, by at most 14
+and the logic is legalized around them (about 400 cells moved, by at most 14
 um), then repaired again. The gates and tie cells and the tie nets are
 dont_touch, so repair and resizing leave them alone. The flip-flops are left
 free of dont_touch, since the tree builder (which builds clk_cfg's tree)

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set started [clock seconds]
 
 # DATABASE
-read_db $::env(PLACE_DB)
+read_db $::env(SPARES_DB)
 source flow/corners.tcl
 source flow/constraints.tcl
 source $::env(PNR_SETUP)

@@ -43,6 +43,28 @@ foreach net [$block getNets] {
 }
 if {[llength $unrouted]} { lappend failures "[llength $unrouted] unrouted nets, such as [lrange $unrouted 0 4]" }
 
+# SPARE CELLS
+# Tree, repair and fill must leave every spare where the spare stage put it.
+set listed [open $::env(SPARE_LIST)]
+gets $listed
+set spares_listed 0
+set spares_changed {}
+while {[gets $listed line] >= 0} {
+    lassign [split $line ,] name cell x y orient cluster
+    incr spares_listed
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { lappend spares_changed "$name removed"; continue }
+    lassign [$inst getLocation] at_x at_y
+    if {[[$inst getMaster] getName] ne $cell || [format %.3f [expr {$at_x / double($dbu)}]] ne $x || [format %.3f [expr {$at_y / double($dbu)}]] ne $y \
+            || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+        lappend spares_changed "$name now [[$inst getMaster] getName] at [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
+    }
+}
+close $listed
+set spares_found [llength [lmap inst [$block getInsts] { if {[string match $spare_pattern [$inst getName]]} { set inst } else continue }]]
+if {$spares_found != $spares_listed} { lappend spares_changed "$spares_found spares in the layout, $spares_listed listed" }
+if {!$spares_listed || [llength $spares_changed]} { lappend failures "spare cells changed: [lrange $spares_changed 0 4]" }
+
 # SAVE
 # The database and the DEF are written before extraction, which would drop the router's patches.
 write_db $::env(STAGE_DIR)/$::env(TOP).odb
@@ -60,13 +82,18 @@ report_clock_latency -corner slow > $reports/clock_latency.rpt
 # SUMMARY
 # Utilization counts standard cells without fill, taps and decap, plus the macros, over the core.
 set cell_area 0
+set spare_area 0
 set macro_area 0
 set cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match $spare_pattern [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
     } elseif {[$master getType] eq "CORE" && ![regexp {__(fill|decap|tap)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
@@ -81,6 +108,8 @@ foreach corner {slow fast} {
 }
 puts $summary "router_violations $violations\nantenna_violations $antennas\nunrouted_nets [llength $unrouted]"
 puts $summary [format "placed_cells %d\ncell_area_um2 %.0f\nutilization_pct %.2f" $cells $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "spare_cells_with_ties %d\nspare_area_um2 %.0f\nutilization_with_spares_pct %.2f" $spare_cells $spare_area \
+    [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 puts $summary "runtime_s [expr {[clock seconds] - $started}]"
 close $summary
 puts [read [set handle [open $reports/summary.txt]]]

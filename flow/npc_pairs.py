@@ -37,7 +37,7 @@ def read_placement(def_file):
     units = None
     placed = []
     inside = False
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(def_file) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -49,8 +49,8 @@ def read_placement(def_file):
             elif inside:
                 match = pattern.match(line)
                 if match:
-                    name, master, x, y, orient = match.groups()
-                    placed.append((name, master, int(x), int(y), orient))
+                    name, master, status, x, y, orient = match.groups()
+                    placed.append((name, master, int(x), int(y), orient, status != "PLACED"))
                 elif line.strip().startswith("-"):
                     sys.exit(f"npc_pairs: component line not understood: {line.strip()}")
     if units is None or not placed:
@@ -77,7 +77,8 @@ def main():
     # PLACED SHAPES
     # Instances of kit cells with NPC, as (name, master, box, orientation, position) in layout units.
     instances = []
-    for name, master, x, y, orient in placed:
+    fixed = {entry[0] for entry in placed if entry[5]}
+    for name, master, x, y, orient, _ in placed:
         if master not in cells or orient not in ORIENTATIONS:
             continue
         box, shapes = cells[master]
@@ -126,7 +127,11 @@ def main():
                 len(cells[second[1]][1].space_check(reach, False, db.Metrics.Euclidian))
             judged[key] = len(shapes.space_check(reach, False, db.Metrics.Euclidian)) > alone
         if judged[key]:
-            moved, kept = (first, second) if first[0] in movable and second[0] not in movable else (second, first)
+            # A fixed cell, such as a spare, stays; else the cell named in movable, or else the later one, moves.
+            if first[0] in fixed or second[0] in fixed:
+                moved, kept = (second, first) if first[0] in fixed else (first, second)
+            else:
+                moved, kept = (first, second) if first[0] in movable and second[0] not in movable else (second, first)
             conflicts.append((moved[0], moved[1], kept[0], kept[1], "row" if offset[1] == 0 else "column"))
 
     with open(args.out, "w") as handle:

@@ -17,3 +17,15 @@ if {$routed} {
     save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
         -display_option {{Nets/Signal} false} ${image}_clock.png
 }
+
+# A placement with spare cells also gets a picture of them alone beside the macros. The read layout is not saved, so
+# the other cells are taken out of it for that picture.
+set block [ord::get_db_block]
+set spares [lmap inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { set inst } else continue }]
+if {[llength $spares]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+        -display_option {{Nets/Signal} false} ${image}_spares.png
+}

@@ -93,6 +93,34 @@ set scan_domains {
 }
 set scan_port_buffer sky130_fd_sc_hd__buf_2
 
+# SPARE CELLS
+# Each cluster holds what a change of a few gates and two flip-flops needs, and one tie cell for all its inputs. The
+# flip-flop is the logic's own kind with reset; its scan pins are tied, so it joins no chain.
+set spare_pattern spare_*
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_mix {
+    sky130_fd_sc_hd__inv_2 2    sky130_fd_sc_hd__inv_4 1    sky130_fd_sc_hd__buf_2 1    sky130_fd_sc_hd__buf_4 1
+    sky130_fd_sc_hd__nand2_2 1  sky130_fd_sc_hd__nor2_2 1   sky130_fd_sc_hd__and2_2 1   sky130_fd_sc_hd__or2_2 1
+    sky130_fd_sc_hd__a21oi_2 1  sky130_fd_sc_hd__o21ai_2 1  sky130_fd_sc_hd__mux2_2 1   sky130_fd_sc_hd__xor2_1 1
+    sky130_fd_sc_hd__xnor2_1 1  sky130_fd_sc_hd__sdfrtp_1 2
+}
+# Cluster name, the unit's instance name and the unit's number of clusters. A unit's registers give its region.
+set spare_units {
+    lane0 {g_lane\[0\]} 1  lane1 {g_lane\[1\]} 1  lane2 {g_lane\[2\]} 1  lane3 {g_lane\[3\]} 1
+    lane4 {g_lane\[4\]} 1  lane5 {g_lane\[5\]} 1  lane6 {g_lane\[6\]} 1  lane7 {g_lane\[7\]} 1
+    builder u_builder 2  sequencer u_sequencer 2  registers u_regs 1  bridge u_cfg_bridge 1  writer u_row_writer 1
+    broadcast u_bcast 1  estimate u_est_in 2  readeast u_read_port 1
+}
+# The read port's north cluster: its name, the cluster it stands above, and its distance from the core's north edge.
+set spare_north_cluster {readnorth readeast 20.0}
+set spare_spread_name spread
+set spare_window_sites 60
+set spare_window_rows 3
+set spare_search 300.0
+set spare_reach 400.0
+# The spread that the reach gives on this placement.
+set spare_cluster_count 35
+
 # CLOCK TREE
 # The clk_core trunk runs from the pin along the south band and up the middle bank channel to four hub buffers, with a
 # fifth hub for the west block. Each hub drives the spoke buffers of its regions of registers. Below a spoke are two

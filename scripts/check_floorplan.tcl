@@ -41,7 +41,9 @@ result die $die_ok [format "die (%.2f %.2f) (%.2f %.2f), planned (%.2f %.2f) (%.
 
 # UTILIZATION
 # Standard cells without fill, taps and decap, plus macros, over the core.
+# Spare cells are counted apart.
 set cell_area 0
+set spare_area 0
 set macro_area 0
 set flops 0
 set plain_flops {}
@@ -50,6 +52,10 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        continue
+    } elseif {[string match $spare_pattern [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        continue
     } elseif {[$master getType] eq "CORE" && ![regexp {__(fill|decap|tap)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -60,7 +66,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% +- %.0f" $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% +- %.0f; %.2f%% with %.0f um2 of spare cells" $utilization \
+        $cell_area $macro_area $utilization_target $utilization_tolerance \
+        [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_w * $core_h)}] $spare_area]
 
 # MACRO ROWS
 proc macro_of {parent} {
@@ -192,7 +200,121 @@ foreach net [$block getNets] {
 result signal_layers [expr {$high == 0}] "$high signal nets above $highest"
 
 # SCAN
-result scan_flops [expr {![llength $plain_flops]}] "[expr {$flops - [llength $plain_flops]}] of $flops flip-flops are scan flip-flops"
+result scan_flops [expr {![llength $plain_flops]}] "[expr {$flops - [llength $plain_flops]}] of the logic's $flops flip-flops are scan flip-flops"
+
+# SPARE CELLS
+# Clusters are read from the names, spare_CLUSTER_KIND_N and spare_CLUSTER_tie.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]]} continue
+    dict lappend clusters [lindex [split [$inst getName] _] 1] $inst
+}
+set planned [dict create]
+foreach {cell count} $spare_mix { dict set planned $cell $count }
+dict set planned $spare_tie 1
+set incomplete {}
+set by_type [dict create]
+set centres {}
+dict for {cluster insts} $clusters {
+    set found [dict create]
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        dict incr found [[$inst getMaster] getName]
+        dict incr by_type [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[lsort [dict keys $found]] ne [lsort [dict keys $planned]] || [lmap key [lsort [dict keys $found]] { dict get $found $key }] ne [lmap key [lsort [dict keys $found]] { dict get $planned $key }]} {
+        lappend incomplete $cluster
+        continue
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[um $width] > $spare_window_sites * $site_width || [um $height] > $spare_window_rows * $row_height} { lappend incomplete "$cluster spread" }
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set names [list [lindex $spare_north_cluster 0]]
+foreach {name prefix count} $spare_units {
+    if {$count == 1} { lappend names $name } else { for {set index 0} {$index < $count} {incr index} { lappend names $name$index } }
+}
+set missing [lmap name $names { if {[dict exists $clusters $name]} continue; set name }]
+set spread [llength [lmap name [dict keys $clusters] { if {[string match ${spare_spread_name}* $name]} { set name } else continue }]]
+set ok [expr {![llength $incomplete] && ![llength $missing] && [dict size $clusters] == $spare_cluster_count}]
+result spare_clusters $ok [format "%d clusters (%d of units, %d spread), planned %d; %s" [dict size $clusters] \
+    [expr {[dict size $clusters] - $spread}] $spread $spare_cluster_count [expr {$ok ? "each complete and within its window" : "missing: $missing; incomplete: $incomplete"}]]
+set ok [expr {[dict size $clusters] > 0}]
+set text {}
+dict for {cell count} $planned {
+    set have [expr {[dict exists $by_type $cell] ? [dict get $by_type $cell] : 0}]
+    if {$have != $count * $spare_cluster_count} { set ok 0 }
+    lappend text "[regsub {^sky130_fd_sc_hd__} $cell {}] $have"
+}
+result spare_types $ok [join $text ", "]
+
+# Reach from the centre of every logic cell to the centre of the nearest complete cluster, along the axes.
+set reach 0
+set farthest ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {__(fill|decap|tap)} [$master getName]]} continue
+    if {[string match $spare_pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [expr {[$die dx] + [$die dy]}]
+    foreach centre $centres { set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}] }
+    if {$nearest > $reach} { set reach $nearest; set farthest [$inst getName] }
+}
+result spare_reach [expr {[llength $centres] && $reach <= $spare_reach * $dbu}] [format "%.0f um from %s, limit %.0f um" [um $reach] $farthest $spare_reach]
+
+# Fixed, clear of halos and keep-outs, every input on its own cluster's tie cell and every output open.
+set loose {}
+set kept_out {}
+set untied {}
+set driving {}
+set flops_outside 0
+set keep_outs [lmap blockage [$block getBlockages] { set box [$blockage getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+foreach box $macros {
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+dict for {cluster insts} $clusters {
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend loose "$name [$inst getPlacementStatus]" }
+        set box [$inst getBBox]
+        foreach keep_out $keep_outs {
+            lassign $keep_out xmin ymin xmax ymax
+            if {[$box xMax] > $xmin && [$box xMin] < $xmax && [$box yMax] > $ymin && [$box yMin] < $ymax} {
+                lappend kept_out $name
+                break
+            }
+        }
+        if {[regexp {__sdfrtp_} [[$inst getMaster] getName]]} { incr flops_outside }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [[$other getInst] getName] eq "spare_${cluster}_tie"} { set tied 1 }
+                    }
+                }
+                if {!$tied} { lappend untied "$name/[$mterm getName]" }
+            } elseif {[[$inst getMaster] getName] ne $spare_tie && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend driving "$name/[$mterm getName]"
+            }
+        }
+    }
+}
+result spare_fixed [expr {![llength $loose]}] [expr {[llength $loose] ? [join [lrange $loose 0 4] "; "] : "every spare fixed"}]
+result spare_keep_outs [expr {![llength $kept_out]}] "[llength $kept_out] spares in a keep-out or macro halo [lrange $kept_out 0 4]"
+result spare_inputs [expr {![llength $untied]}] [expr {[llength $untied] ? "[llength $untied] inputs not on their cluster's tie cell, such as [lrange $untied 0 4]" : "every input on its cluster's tie cell"}]
+result spare_outputs [expr {![llength $driving]}] [expr {[llength $driving] ? "[llength $driving] outputs drive a net, such as [lrange $driving 0 4]" : "every output open"}]
+puts "check_floorplan: $flops_outside spare flip-flops stand outside the scan chains, with every pin tied"
 
 puts "check_floorplan: $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -99,5 +99,5 @@ committed = "views/smg/*.sdc"
 built = "build/views/smg/*.sdc"
 
 [[rebuilt]]
-committed = "views/smg/*.csv"
-built = "build/views/smg/*.csv"
+committed = "views/smg/*_pins.csv"
+built = "build/views/smg/*_pins.csv"
