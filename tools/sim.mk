@@ -144,9 +144,23 @@ grep -v -E '$(SIM_QUIET)' $(2).raw > $(2); rm -f $(2).raw; \
 last=$$(grep -v -E '^poppy:' $(2) | tail -n 1)
 endef
 
+# scan_count NETLIST: every flip-flop of NETLIST is in a chain but the spares, whose pins are all tied.
+define scan_count
+flops=$$(grep -cE '^ *sky130_fd_sc_hd__s?df[a-z]*_[0-9]+ ' $(1)); \
+spares=$$(grep -cE '^ *sky130_fd_sc_hd__s?df[a-z]*_[0-9]+ +spare_' $(1)); \
+chained=$$(awk 'NR > 1 { sum += $$2 } END { print sum + 0 }' $(SIM_SCAN_CHAINS)); \
+echo "scan-shift: $$flops flip-flops, $$chained in the chains, $$spares spares outside them with every pin tied"; \
+[ $$flops -gt 0 ] && [ $$((flops - spares)) -eq $$chained ]
+endef
+
 scan-shift:
 	@mkdir -p $(SIM_SCAN_DIR)
 	@test -f $(SIM_SCAN_NETLIST) || { echo "scan-shift: no netlist $(SIM_SCAN_NETLIST)"; exit 1; }
+	@$(call scan_count,$(SIM_SCAN_NETLIST)) || { echo "scan-shift: FAIL flip-flops outside the chains"; exit 1; }
+	@sed 's/ spare_lane7_sdfrtp_1_0 / lane7_sdfrtp_1_0 /' $(SIM_SCAN_NETLIST) > $(SIM_SCAN_DIR)/smg_unchained_flop.v
+	@if ($(call scan_count,$(SIM_SCAN_DIR)/smg_unchained_flop.v)) > $(SIM_SCAN_DIR)/unchained_flop.log; then \
+	    echo "scan-shift: a spare flip-flop renamed out of the pattern passed the count, but must fail"; exit 1; fi
+	@echo "scan-shift: a spare flip-flop renamed out of the pattern fails the count, as it must"
 	@$(call scan_run,$(SIM_SCAN_NETLIST),$(SIM_SCAN_DIR)/design.log); \
 	grep -E '^chain [0-9]' $(SIM_SCAN_DIR)/design.log; \
 	echo "design: $$last (exit $$status, $$seconds s)"; \
