@@ -56,15 +56,41 @@ smg_ss_100C_1v60.lib,     timing models of the functional mode, one a corner,
 smg_ff_n40C_1v95.lib      for timing the top with the block as one cell
 smg_ss_100C_1v60.spef,    parasitics extracted with the kit's maximum and
 smg_ff_n40C_1v95.spef     minimum rules, for flat timing
-smg_eco.tcl,              the revision only: the ECO script and the patch that
-smg_func.sdc.patch        gives the base's functional constraints the
-                          revision's budgets, to replay it on the base
+smg_replay.tar            the revision only: the ECO script and every file it
+                          reads, to replay it on the base (section Replay
+                          package)
+spare_cells.csv           the base only: the spare cells and their places, not
+                          committed (section Spare cells)
 MANIFEST                  checksums and the commit
 ========================= =====================================================
 
 The GDS carries the pin shapes on the drawing datatype as well as the pin
 datatype, because the design rule deck reads metal on the drawing datatype
 only.
+
+Spare cells
+~~~~~~~~~~~
+
+The base's views carry spare_cells.csv, so that a metal-only change can be
+planned against the base. It is written by the flow's spare-cell stage and is
+not committed. It has one row a spare cell, in these columns:
+
+======= =======================================================
+column  contents
+======= =======================================================
+name    instance name
+cell    library cell
+x_um    x of the placed cell's lower left corner, um from the
+        die origin
+y_um    y of the placed cell's lower left corner, um from the
+        die origin
+orient  DEF orientation
+cluster name of the cluster that the cell belongs to
+======= =======================================================
+
+Every spare instance is named spare_<cluster>_<kind>_<n>, where kind is the
+cell kind and n numbers the cells of that kind in the cluster. The tie cell of
+a cluster is spare_<cluster>_tie.
 
 Outline
 -------
@@ -362,6 +388,87 @@ The east edge then has no pins. For the top's routing this means:
   ss_100C_1v60 with sign-off's parasitics of run 009, the read port's outputs
   keep 2.93 ns of slack against them (rd_set_codes[3]), its inputs 3.53 ns
   (rd_addr[4]) and the estimate inputs 3.30 ns (est_data[0]).
+
+Replay package
+~~~~~~~~~~~~~~
+
+The revision's views include smg_replay.tar, from which the revision can be
+made again on the base. It holds the ECO script and every file that the script,
+or a file it loads, sources, runs or reads. Each file sits at its path in the
+repository, so the script's relative paths (``source flow/settings.tcl``)
+resolve from the package's root. The MANIFEST gives the archive's SHA-256. Its
+owner, times and order are fixed, so the hash changes only when a file does.
+
+================================== ==========================================
+file                               use
+================================== ==========================================
+eco/smg_eco.tcl                    the ECO script
+build/eco/constraints/smg_func.sdc the revision's functional constraints,
+                                   the base's with the patch applied
+constraints/smg_common.sdc         margins, derates and crossings, sourced
+                                   by the functional constraints
+flow/settings.tcl                  the flow's settings
+flow/corners.tcl                   the slow and fast corners
+flow/constraints.tcl               the constraint reader, which stops at a
+                                   query that matches nothing
+tools/pnr_setup.tcl                the router's own settings
+flow/pin_side.tcl                  the die edge of a pin
+flow/implant_spacing.tcl           the npc.2 search, which runs
+                                   flow/npc_pairs.py
+flow/npc_pairs.py                  the npc.2 search on the cells' layouts
+flow/extraction.tcl                the closing extraction
+eco/smg_func.sdc.patch             the patch that gives the base's
+                                   constraints the revision's budgets, for
+                                   reference (the replay does not read it)
+================================== ==========================================
+
+The package does not hold the base. The replay needs the base's final
+database, build/flow/final/smg.odb, which carries the technology, the cells'
+and macros' abstracts and the routed layout, and the flow's two run-time
+copies of the SRAM timing views in build/flow/lib/. Both must come from the
+base's build at the package's commit. The functional constraints also source
+the sign-off command's port budget procedures from /opt/signoff/sdc.tcl, which
+comes with its installation.
+
+The router runs eco/smg_eco.tcl from the package's root, with the options that
+``make eco`` gives it (tools/README.rst) and this environment, which is all
+that the script reads:
+
+============ ===========================================================
+variable     value
+============ ===========================================================
+TOP          smg
+BASE_DB      the base's build/flow/final/smg.odb
+SRAM_LIBS    the base's build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+             and build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+ECO_SDC_FUNC build/eco/constraints/smg_func.sdc, in the package
+PNR_SETUP    tools/pnr_setup.tcl, in the package
+STAGE_DIR    the folder for the revision's database, DEF, netlist and
+             reports
+LIB_SLOW     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES_MAX $PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CELL_GDS     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+PLATFORM_DIR $FLOW_HOME/platforms/sky130hd, for setRC.tcl and
+             rcx_patterns.rules
+PYTHON_EXE   a Python 3 with KLayout's module, for flow/npc_pairs.py
+PATH         reaches the router, and Python if PYTHON_EXE is a bare name
+============ ===========================================================
+
+The revision's stamp (build/flow/stamps/eco.sha) hashes the script's inputs
+with the router's version, the first line of its ``--version`` output, which
+tools/README.rst lists. The replay is expected to give the revision's DEF
+only under that version.
+
+``make views-smg_eco`` checks the package (``make eco-replay``). It unpacks
+the archive alone into a temporary folder, away from the repository, runs the
+script there with only the environment above, and compares the DEF with the
+revision's build/eco/final/smg.def by ``cmp``. Any difference fails the
+target. The same replay without constraints/smg_common.sdc must then fail on
+the missing file (case eco_replay_missing). That file is sourced only by the
+constraints, so a package taken from the script's own ``source`` lines would
+lack it. The check runs the replay at the thread count of the build. Whether
+another count gives the same DEF has not been checked.
 
 Open items
 ----------

@@ -22,10 +22,11 @@ run_model_check = MODEL_LIB=$(1) MODEL_CORNER=$(2) MODEL_SPEF=$(3)/$(TOP)_$(2).s
 
 # hand_off_views REV,FINAL_ODB,FINAL_GDS,FUNC_SDC,SHIFT_SDC
 # Views of one revision of the block in build/views/REV/, and the targets views-REV, model-check-REV and
-# views-commit-REV. Files named in VIEW_EXTRA_REV, which must be set before the call, join the hand-off.
+# views-commit-REV. Names in VIEW_EXTRA_REV, which must be set before the call, are further files of that folder,
+# made by the caller's own rules, that join the hand-off.
 define hand_off_views
 VIEWS_$(1) := $(BUILD)/views/$(1)
-VIEW_FILES_$(1) := $$(addprefix $(BUILD)/views/$(1)/,$(VIEW_NAMES) $$(notdir $$(VIEW_EXTRA_$(1))))
+VIEW_FILES_$(1) := $$(addprefix $(BUILD)/views/$(1)/,$(VIEW_NAMES) $$(VIEW_EXTRA_$(1)))
 
 .PHONY: views-$(1) model-check-$(1) views-commit-$(1) $(BUILD)/views/$(1)/MANIFEST
 
@@ -60,13 +61,11 @@ $(BUILD)/views/$(1)/$(TOP)_func.sdc: $(2) $(4) $(SDC_FILES) $(VIEW_SCRIPTS) $(BU
 $(BUILD)/views/$(1)/$(TOP)_shift.sdc: $(2) $(5) $(SDC_FILES) $(VIEW_SCRIPTS) $(BUILD)/views/$(1)/$(TOP)_ss_100C_1v60.spef
 	@$$(call run_view,$(BUILD)/views/$(1),$(2),$(1),VIEW_STEP=mode VIEW_MODE=shift VIEW_SDC=$(5),shift)
 
-$$(foreach file,$$(VIEW_EXTRA_$(1)),$$(eval $$(call hand_off_extra,$(1),$$(file))))
-
 # MANIFEST
 # sha256, bytes and name of every hand-off file, and the commit that built them.
 $(BUILD)/views/$(1)/MANIFEST: $$(VIEW_FILES_$(1))
 	@{ echo "commit $$$$(git rev-parse HEAD)$$$$(test -z "$$$$(git status --porcelain)" || echo -dirty)"; \
-	    cd $(BUILD)/views/$(1) && for name in $(VIEW_NAMES) $$(notdir $$(VIEW_EXTRA_$(1))); do \
+	    cd $(BUILD)/views/$(1) && for name in $(VIEW_NAMES) $$(VIEW_EXTRA_$(1)); do \
 	        echo "$$$$(sha256sum $$$$name | cut -d ' ' -f 1) $$$$(stat -L -c %s $$$$name) $$$$name"; \
 	    done; } > $$@
 	@echo "views: $$@ lists $$$$(($$$$(wc -l < $$@) - 1)) files, $$$$(head -n 1 $$@)"
@@ -93,12 +92,11 @@ views-commit-$(1): $(addprefix $(BUILD)/views/$(1)/,$(VIEW_COMMITTED_NAMES))
 	@git status --short views/$(1)
 endef
 
-# hand_off_extra REV,FILE
-define hand_off_extra
-$(BUILD)/views/$(1)/$(notdir $(2)): $(2)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
+# The base also hands off its spare-cell list, as the spare stage placed it; the final stage holds the layout to it.
+VIEW_EXTRA_$(TOP) := spare_cells.csv
+$(BUILD)/views/$(TOP)/spare_cells.csv: $(SPARES_DB) $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(SPARES_DIR)/reports/spare_cells.csv $@
 
 $(eval $(call hand_off_views,$(TOP),$(FINAL_DB),$(FINAL_GDS),$(SDC_FUNC),constraints/smg_shift.sdc))
 
