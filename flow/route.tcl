@@ -5,10 +5,12 @@ set started [clock seconds]
 read_db $::env(CTS_DB)
 source flow/corners.tcl
 source flow/constraints.tcl
-source $::env(PNR_SETUP)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layers {met3 met4}
+# The router's settings, with the extraction rules, come after the wire values, since values set later would take every
+# estimate off the rules.
+source $::env(PNR_SETUP)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -50,11 +52,14 @@ proc driver_span {drivers} {
 
 # Each cell is tried on the instance in turn and the one that misses least is kept. A later cell wins only if it misses
 # by more than 5 ps less, so that a near tie goes to the weaker cell. The score command returns the miss and then any
-# figures to log. Those come from the winning trial, because the arrivals read once the winner is put back can differ.
+# figures to log.
+# Each replacement is followed by a fresh estimate. Inside the incremental session the estimate of a net whose driver
+# is replaced is only partly updated, and spoke trials read up to 0.14 ns off a fresh one.
 proc best_cell {inst cells score} {
     set best ""
     foreach cell $cells {
         replace_cell [$inst getName] $cell
+        estimate_parasitics -global_routing
         set result [{*}$score]
         set miss [lindex $result 0]
         if {$best eq "" || $miss < $best_miss - 0.005} {
@@ -63,6 +68,7 @@ proc best_cell {inst cells score} {
         }
     }
     replace_cell [$inst getName] [lindex $best 0]
+    estimate_parasitics -global_routing
     return $best
 }
 proc tap_miss {tap target} {
