@@ -6,8 +6,9 @@ set_signoff_parts -noise_cures 0
 # The tree builder spends skew on timing unless a limit bounds it.
 set cts_options {-max_skew 0.3}
 
-# Before detailed routing, repair sizes every cell for slack and area. An ECO changes only the cells of failing paths.
-set eco_repair_options {-few_cells}
+# Repair on global routes, in the route stage and in an ECO, changes only the cells of failing paths. By default it
+# would size every cell for slack and area.
+set repair_options {-few_cells}
 
 # The closing extraction reaches the timer only with -for_timing.
 set extraction_options {-for_timing}
