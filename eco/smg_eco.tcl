@@ -112,8 +112,8 @@ if {$setup_global < 0 || $hold_global < 0 || $electrical} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    if {$setup_global < 0} { repair_timing -setup {*}$eco_repair_options }
-    if {$hold_global < 0} { repair_timing -hold {*}$eco_repair_options }
+    if {$setup_global < 0} { repair_timing -setup {*}$repair_options }
+    if {$hold_global < 0} { repair_timing -hold {*}$repair_options }
     locked_around detailed_placement
     set changed [changed_cells]
     puts "eco: repair added or resized [llength $changed] cells, [unroute_nets_of $changed] nets unrouted"

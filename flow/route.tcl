@@ -113,7 +113,7 @@ foreach inst $tree_cells { set_dont_touch [$inst getName] }
 
 # REPAIRS
 repair_design -slew_margin 10 -cap_margin 10
-if {$setup_before < 0} { repair_timing -setup }
+if {$setup_before < 0} { repair_timing -setup {*}$repair_options }
 if {$hold_before < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 global_route -end_incremental
