@@ -45,6 +45,9 @@ proc driver_output {inst} {
 proc pin_arrival {inst pin} {
     get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin] arrival_max_rise
 }
+proc pin_slew {inst pin} {
+    get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin] slew_max_rise
+}
 proc driver_span {drivers} {
     set arrivals [lmap driver $drivers { pin_arrival $driver [driver_output $driver] }]
     list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
@@ -74,9 +77,13 @@ proc best_cell {inst cells score} {
 proc tap_miss {tap target} {
     expr {abs([pin_arrival $tap X] - [pin_arrival $tap A] - $target)}
 }
-proc span_miss {drivers target} {
+proc leaf_miss {leaf target slew_limit} {
+    if {[pin_slew $leaf X] > $slew_limit} { return 1.0 }
+    expr {abs([pin_arrival $leaf X] - [pin_arrival $leaf A] - $target)}
+}
+proc tree_spread {drivers loads} {
     lassign [driver_span $drivers] earliest latest
-    list [expr {max(abs($earliest - $target), abs($latest - $target))}] $earliest $latest
+    list [expr {$latest - $earliest}] {*}[driver_span $loads]
 }
 
 set spoke_taps {}
@@ -87,8 +94,31 @@ foreach inst [$block getInsts] {
     dict set spoke_taps $inst $taps
     dict set spoke_drivers $inst [concat {*}[lmap tap $taps { clock_loads $tap X }]]
 }
-set tree_cells [concat [dict keys $spoke_taps] {*}[dict values $spoke_taps]]
+set leaves {}
+set gate_delays {}
+foreach driver [concat {*}[dict values $spoke_drivers]] {
+    if {[regexp {^clock_leaf_} [$driver getName]]} {
+        lappend leaves $driver
+    } else {
+        lappend gate_delays [expr {[pin_arrival $driver GCLK] - [pin_arrival $driver CLK]}]
+    }
+}
+set tree_cells [concat [dict keys $spoke_taps] {*}[dict values $spoke_taps] $leaves]
 foreach inst $tree_cells { unset_dont_touch [$inst getName] }
+
+# Each leaf buffer takes the cell whose delay is nearest to the median clock gate delay, with its output slew no worse
+# than the worst 8x leaf buffer's. An 8x leaf buffer over one to four registers ran up to 0.18 ns ahead of the gates.
+# The clock gates' own worst slew is no limit: 2x leaf buffers within it broke 150 ps at the typical corner.
+set gate_delays [lsort -real $gate_delays]
+set leaf_target [lindex $gate_delays [expr {[llength $gate_delays] / 2}]]
+set slew_limit [tcl::mathfunc::max {*}[lmap leaf $leaves { pin_slew $leaf X }]]
+set leaf_sizes {}
+foreach leaf $leaves {
+    set cells $leaf_cells
+    if {[llength [clock_loads $leaf X]] <= $leaf_delay_loads} { lappend cells {*}$leaf_delay_cells }
+    dict incr leaf_sizes [lindex [best_cell $leaf $cells [list leaf_miss $leaf $leaf_target $slew_limit]] 0]
+}
+puts [format "route: leaf buffers sized to %.3f ns, slew within %.3f ns: %s" $leaf_target $slew_limit $leaf_sizes]
 
 # Each tap takes the cell whose delay on its own load is nearest to the median tap delay.
 set taps [concat {*}[dict values $spoke_taps]]
@@ -98,17 +128,18 @@ set tap_sizes {}
 foreach tap $taps { dict incr tap_sizes [lindex [best_cell $tap $tap_cells [list tap_miss $tap $tap_target]] 0] }
 puts [format "route: taps sized to %.3f ns: %s" $tap_target $tap_sizes]
 
-# Each spoke then takes the cell that keeps the earliest and the latest arrival at its leaf drivers' outputs nearest
-# to the mean of the spokes' middles. A second pass takes up the change of load on the hubs.
+# Each spoke then takes the cell that gives the narrowest spread of arrivals at all leaf drivers' outputs. A spoke may
+# run late up to the latest spoke at no cost in skew, whereas aiming every spoke at the mean of the spokes' middles left
+# an early south spoke on 16x, 0.25 ns ahead of that mean. A second pass takes up the change of load on the hubs.
+set drivers [concat {*}[dict values $spoke_drivers]]
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set middles [lmap drivers [dict values $spoke_drivers] { tcl::mathop::/ [tcl::mathop::+ {*}[driver_span $drivers]] 2.0 }]
-    set target [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-    dict for {spoke drivers} $spoke_drivers {
-        lassign [best_cell $spoke $spoke_cells [list span_miss $drivers $target]] cell earliest latest
-        puts [format "route: pass %d, %s takes %s, %.3f to %.3f ns against %.3f ns" $pass [$spoke getName] $cell \
-            $earliest $latest $target]
+    dict for {spoke loads} $spoke_drivers {
+        lassign [best_cell $spoke $spoke_cells [list tree_spread $drivers $loads]] cell earliest latest
+        puts [format "route: pass %d, %s takes %s, %.3f to %.3f ns" $pass [$spoke getName] $cell $earliest $latest]
     }
 }
+lassign [driver_span $drivers] earliest latest
+puts [format "route: leaf drivers' outputs from %.3f to %.3f ns" $earliest $latest]
 foreach inst $tree_cells { set_dont_touch [$inst getName] }
 
 # REPAIRS

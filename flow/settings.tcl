@@ -157,6 +157,11 @@ set spoke_rounds 100
 set spoke_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tap_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tap_buffer sky130_fd_sc_hd__clkbuf_8
+# The route stage sizes the leaf buffers from these. A weaker clock buffer is faster at a small load, so only the clock
+# delay cells slow a small leaf to the gates' delay; their slow edge allows them over two registers at most.
+set leaf_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set leaf_delay_cells {sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
+set leaf_delay_loads 2
 # A tap over fewer leaf drivers, such as one SRAM's alone, ran 0.3 ns ahead: such groups join the nearest tap.
 set min_tap_loads 3
 # Sign-off holds the slew at every register clock pin to 150 ps at the typical corner. The 4x leaf buffer over 14
