@@ -1,4 +1,5 @@
 # Bad input for the cell check: every standard cell of a band of rows one site further east, 8% of the cells or more.
+# The fixed spare cells stay.
 read_db $::env(CASE_FROM)
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
@@ -9,7 +10,7 @@ set rows {}
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} continue
+    if {[$master isBlock] || [regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
     dict lappend rows [expr {([lindex [$inst getLocation] 1] - $core_bottom) / [$site getHeight]}] $inst
     incr cells
 }
