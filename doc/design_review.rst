@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan against
 the requirements added the cases in the second table. Release 1.1 changed the
 clocking for power, and its plan had the same review (third table). A reading
-of release 1.0's repository added the fourth, and the survivors of sign-off's
-mutant check in release 1.1's power logic the last. Each row gives the
+of release 1.0's repository added the fourth, the survivors of sign-off's
+mutant check in release 1.1's power logic the fifth, and the plan's spare
+cells of release 1.3 the last. Each row gives the
 failing case, its severity, the fix that the plan or the specification took,
 and the test or run that covers it. Testbench runs are named by their +test
 argument.
@@ -393,3 +394,159 @@ only the ports.
      - bad inputs lane_live_reset (core_reset, lane stages) and
        lane_live_reset_lane6 (lane 6's accumulator flag);
        lane_live_reset_high breaks the quiet start rule
+
+
+Spare cell review
+-----------------
+
+The plan's section Spare cells was reviewed by a reviewer who had no part in
+it, with the requirements and the built layout. The cases were a change of
+four gates and two flip-flops in lane 7, in the sequencer and in the read
+port of each revision, from the nearest spares, and their effect on skew,
+hold and power. Every figure is an estimate from the cell tables on lumped
+loads over the routed layout's extraction; no change was routed or
+simulated. Lane 7's cluster supplies the whole change, but its multiplier
+paths can't take one. The sequencer's change comes from builder1 or
+sequencer1, with 2.8 ns of slack. readeast serves the read port in both
+revisions, and readnorth only with gates. No case moves the domain's skew
+(0.506 ns), and each costs 10 to 20 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The reach of 400 um was said to cost about 0.1 ns at the slow corner. The
+       cell tables at 80 fF give 0.46 to 1.27 ns for the gates and 1.99 ns for
+       xor2_1, whose 2.5 ns slew breaks the 1.5 ns limit.
+     - major
+     - The plan gives each kind's delay at the reach load, a reach of about 250
+       um for the exclusive-OR cells, and the slack a spare path needs (about
+       1.3 ns), naming the paths that can and can't take one.
+     - the reviewer's table runs of each spare kind at 80 fF; no timed change
+       was routed
+   * - 2
+     - The mix was said to take the 2x drive wherever the library has one, yet
+       carries xor2_1 and xnor2_1; sdfrtp_1 was counted as 1,054 flops, which is
+       every sdfrtp size.
+     - minor
+     - Wording and counts corrected (909 sdfrtp_1 of 1,054 flops with reset).
+     - a cell count of the routed netlist
+   * - 3
+     - The sequencer's two clusters stand in the halves of its 2 mm datapath,
+       247 and 323 um from its control registers, and its north band has none of
+       its own.
+     - major
+     - Not changed in release 1.3, since it would move the clusters and call for
+       a new layout and sign-off. The plan states the distances, that builder1
+       (164 um) is nearest to the control, and that the lane clusters serve the
+       north band. Grouping a unit's registers (such as two-means) in place of
+       the median split is the fix for a later base.
+     - open; the reach check holds every cell within 400 um of some cluster
+   * - 4
+     - Lanes 0 to 3 interleave, so their clusters stand within 50 um of each
+       other, and lane 2's and lane 3's registers reach 880 to 940 um from their
+       own cluster.
+     - minor
+     - The plan says that a change in a lane takes the nearest lane cluster; the
+       reach still holds through the others (89 to 148 um median).
+     - the floorplan check's reach item
+   * - 5
+     - The nearest leaf net to lane 7's cluster is a gate copy (the result gate,
+       and the accumulator gate at 12 um). Joining a spare flop there takes on
+       that gate's enable and makes it the copy's seventh sink.
+     - major
+     - The plan picks the leaf by the enable first (ungated, or the gate of the
+       registers the new one works with), then by distance among leaves below
+       their fanout limits.
+     - open until the metal-only change, which the clock activity test then runs
+       on
+   * - 6
+     - Two spare flops on lane 7's nearest ungated leaf (clock_leaf_82,
+       clkbuf_4) raise its typical slew from 0.099 to 0.164 ns and its delay by
+       75 ps, and on clock_leaf_83 the hold at its sinks falls to about 0.13 ns.
+       The clock report alone would pass this.
+     - major
+     - The plan holds a hookup to sign-off's clock slew and to fast-corner hold
+       on the leaf's sinks and the new flops with the 0.15 ns margin, beside the
+       clock report, and notes that since release 1.3 the lightly loaded leaves
+       are the weakest cells.
+     - open until the metal-only change; the estimates are the reviewer's table
+       runs
+   * - 7
+     - readnorth's flops have no read-port clock leaf within 200 um, and either
+       nearby leaf would break 150 ps of slew. The plan placed the cluster where
+       the pins are, which is 41 to 244 um from them.
+     - major
+     - The plan states readnorth's use (logic at the north pins) and that read-
+       port flops come from readeast, at most 160 um from the read port's
+       registers in both revisions.
+     - the reviewer's hookup estimates; the revision keeps all 595 spares (make
+       eco-checks)
+   * - 8
+     - Hold on a new flop's own paths is below the 0.15 ns margin (about 0.05 to
+       0.14 ns), and the mix holds no delay cell.
+     - minor
+     - The plan names buf_2 and buf_4 (0.12 to 0.15 ns at the fast corner) as
+       hold delays. A delay cell in the mix waits for a later base, as in row 3.
+     - open
+   * - 9
+     - The reach was held only at placement: on the routed base a scan port
+       buffer moved by repair stands 402 um from a cluster.
+     - minor
+     - The plan says that 392 um is at placement and gives the routed figure.
+     - the floorplan check at placement; the routed figure is not checked
+   * - 10
+     - The plan's routed shares (1.53% and 1.16%) were from an earlier build.
+     - minor
+     - The plan quotes release 1.3's (1.54% and 1.17%, run 020).
+     - the final stage's summary
+   * - 11
+     - The plan moved a target in a bank channel to the channel's mouth, which
+       the stage does not do, and left out the 300 um window search.
+     - minor
+     - The plan describes what the stage does: the nearest free window by its
+       centre within 300 um, channels counted as taken, and a stage failure
+       without a window.
+     - the stage's failure message, seen when the search was 100 um (run 019)
+   * - 12
+     - The plan said sign-off's configuration finds the spares, but it has no
+       entry for them, and no sign-off had run with spares.
+     - minor
+     - The plan says sign-off needs none. Its structure, equivalence, LVS and
+       bench checks pass with the spares.
+     - runs 019 and 020
+   * - 13
+     - The plan did not say how a used spare is treated: the floorplan check
+       would fail it, the final stage pass it, and the comparison with the base
+       would count it.
+     - minor
+     - The plan says the metal-only change will give the checks its list of used
+       spares, list them in its comparison with the base, and state the lost
+       scan coverage.
+     - open until the metal-only change
+   * - 14
+     - The reset hookup named no net and no timing check.
+     - minor
+     - The plan names the domain's active-low reset buffer nets after the test-
+       mode select (14 to 100 um from the unit clusters) and asks for recovery
+       and removal in both modes.
+     - open until the metal-only change
+   * - 15
+     - The power of joining the spare clocks counted the flops only (0.3 mW).
+     - minor
+     - With their branches they would cost 0.5 to 1.0 mW, and one change of two
+       flops 10 to 20 uW; the clocks stay tied.
+     - sign-off power of release 1.3 (run 020)
+   * - 16
+     - Four gates of one kind can't come from one cluster, which holds one of
+       each two-input kind.
+     - minor
+     - The plan names substitutes (a21oi_2 with a low tie, and2_2 with inv_2)
+       and the re-tying of freed inputs.
+     - review only

@@ -529,19 +529,29 @@ Buffers are sized by what they drive. The root and hubs drive long wires and
 keep the strongest clock buffer. A leaf buffer (8x) drives up to 14 registers
 over at most 150 um, and a gate copy up to six, which holds sign-off's clock
 slew limit of 150 ps at the typical corner (4x leaves over 14 registers and
-gates over ten reached 192 ps in run 013). Taps and spokes are sized in the
-route stage, on the global routes that the detailed routes follow, with
-estimates from the kit's maximum extraction rules:
+gates over ten reached 192 ps in run 013). Leaf buffers, taps and spokes are
+sized in the route stage, on the global routes that the detailed routes
+follow, with estimates from the kit's maximum extraction rules, estimated
+afresh after every trial cell:
 
+- each leaf buffer takes the cell whose delay is nearest to the median clock
+  gate delay, with its output slew no worse than the worst 8x leaf buffer's.
+  A weaker clock buffer is faster at a small load, so a leaf over one or two
+  registers may also take a clock delay cell (clkdlybuf4s15_2 or
+  clkdlybuf4s18_2);
 - each tap (4x, 8x or 16x) takes the cell whose delay on its own load is
   nearest to the median tap delay;
-- each spoke (1x to 16x) then takes the cell that keeps the earliest and the
-  latest arrival at its leaf drivers' outputs nearest to the mean of all
-  spokes' middles, in two passes.
+- each spoke (1x to 16x) then takes the cell that gives the narrowest spread
+  of arrivals over all leaf drivers' outputs, in two passes.
 
-The middle band is the farthest from the pin and its spokes can't be made
-faster, so the others are slowed to the mean. Aiming at the latest spoke
-raised insertion past 3.5 ns (run 012).
+Up to release 1.2 the leaf buffers were all 8x, and 8x buffers over one to
+four registers ran up to 0.18 ns ahead of the gates and set the earliest
+pins. Each spoke was aimed at the mean of the spokes' middles, which left an
+early spoke on 16x when 8x would still have ended before the latest one. The
+trials also read their arrivals from estimates that the router had updated
+only in part after each replaced cell, up to 0.14 ns early, and the stage set
+the clock wire values after the extraction rules, which took every estimate
+off the rules (run 019).
 
 A gate higher in the tree, over a whole lane or unit, would save more of the
 leaf stage, but it would put a sixth cell in series on those branches (about
@@ -562,7 +572,9 @@ die's corner moved to the origin, reads 3.214 ns and 0.510 ns, and 0.900 ns and
 0.008 ns. With spokes at fixed coordinates, a change of the netlist that moved
 the north band's registers (run 004) had raised clk_core skew to 0.65 ns.
 Release 1.1 (run 014) reads 3.404 ns and 0.556 ns for clk_core, and 0.933 ns
-and 0.017 ns for clk_cfg.
+and 0.017 ns for clk_cfg. Release 1.3, with spare cells and the sizing
+above (run 019), reads 3.346 ns and 0.506 ns for clk_core, and 0.937 ns and
+0.015 ns for clk_cfg.
 
 Power
 -----
@@ -580,30 +592,39 @@ extracted parasitics, and adds 6 mW for each SRAM macro. Release 1.0 drew
    * - class
      - release 1.0, run 011 (mW)
      - release 1.1, run 014 (mW)
+     - release 1.3, run 020 (mW)
    * - SRAMs as assumed
+     - 48.00
      - 48.00
      - 48.00
    * - SRAM views
      - 20.49
      - 10.10
+     - 10.10
    * - flip-flops
      - 15.82
      - 12.88
+     - 12.89
    * - clock buffers
      - 11.11
      - 8.69
+     - 8.28
    * - combinational logic
      - 8.74
      - 8.67
+     - 8.72
    * - repair buffers
      - 5.51
      - 4.91
+     - 5.00
    * - clock gates
      - 2.47
+     - 5.64
      - 5.64
    * - total
      - 112.14
      - 98.89
+     - 98.64
 
 The SRAM views charge 9.59 pJ (256 words) or 13.81 pJ (512 words) at every
 edge of a clock pin. In the workload the chip select of the output buffers is
@@ -628,6 +649,11 @@ the broadcast store pass under 1% of the edges, the builder's pipeline 8.4%
 and the lane results 1.9%. These are the activities that release 1.1's power
 figures rest on, and the RTL and the routed netlist give the same counts.
 
+Release 1.3's spare cells draw 3 nW. Its clock buffers fell by 0.41 mW,
+since the route stage now sizes the leaf buffers to the gates' delay and
+many light leaves took a weaker cell, and its repair buffers rose by 0.09 mW
+after the logic made room for the spares (run 019).
+
 The repair buffers (named rebuffer in the netlist) came almost all from the
 timing-driven global placement, which repairs the netlist twice under ideal
 clocks and keeps what it added (17,751 um2, 4.2% of the cell area, at run
@@ -648,7 +674,8 @@ placement the chains are stitched by location: eight chains, chain 7 holding
 the 119 clk_cfg flops and chains 0 to 6 the clk_core flops in equal shares
 (1,235 each in release 1.1), each running up one half of its strip and down the other, and
 each synchronizer's two stages kept together in order, so that no chain ends
-on a first stage. The clock gates' test enable is scan_en; test_mode hands
+on a first stage. The 70 spare flip-flops (section Spare cells) are placed after
+the chains are stitched and stay outside them, with their scan pins tied. The clock gates' test enable is scan_en; test_mode hands
 the resets to their pins. ``make scan-shift`` flushes a random pattern
 through every chain of the routed netlist.
 
@@ -662,10 +689,12 @@ nearest cluster.
 
 Mix. A cluster holds 16 spares and one tie cell. The gates are those the
 logic uses most (nand2, nor2, xor2, xnor2, o21ai, a21oi and inverters make up
-about a third of the routed cells), at the 2x drive where the library has one, because
-a spare drives a longer wire than the cell it stands in for. The flip-flop is
-the logic's own scan flop with reset, sdfrtp_1 (1,054 of the logic's 8,764
-flops). Tying its reset high later gives a flop without reset.
+about a third of the routed cells), at the 2x drive where the library has
+one at the same width class, because a spare drives a longer wire than the
+cell it stands in for. The exclusive-OR cells stay at 1x, since their 2x cells
+take 13 sites. The flip-flop is the logic's own scan flop with reset, sdfrtp_1
+(909 of the logic's 1,054 flops with reset, of 8,764 in all; the rest are
+sdfxtp). Tying its reset high later gives a flop without reset.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +731,8 @@ beside every cell so that no spare breaks npc.2 with its neighbour.
 Count. There are 35 clusters: 20 in the units' regions and 15 spread over the
 rest. That is 595 instances (560 spares and 35 tie cells) and 5,781 um2, or
 1.66% of the 35,796 instances and 1.28% of the cell area at placement, and
-1.53% of the instances and 1.16% of the cell area as routed. Utilization at
+1.54% of the instances and 1.17% of the cell area as routed in release 1.3
+(run 020). Utilization at
 placement is 44.98% without them and 45.10% with them, so the outline stands.
 
 Where they go. Each unit keeps its registers' instance names, so its region
@@ -739,12 +769,28 @@ side.
      - the logic farthest from every cluster
 
 The spread clusters are added one at a time at the logic cell farthest from
-every cluster, until none is more than 400 um away along the axes. That reach
-keeps a spare's new wire to about 80 fF, which a 2x spare drives in about
-0.1 ns at the slow corner (an estimate from the wire and cell views, not a
-timed change). The clusters go to the windows nearest their targets; a target
-inside a bank channel moves out to the channel's mouth. On the release layout
-the farthest logic cell is 392 um from its nearest complete cluster.
+every cluster, until none is more than 400 um away along the axes. Each
+cluster goes to the free window nearest its target by the window's centre,
+within 300 um, and the stage fails if there is none. The bank channels count
+as taken, so a target in a channel moves to a window beside it. At placement
+the farthest logic cell is 392 um from its nearest complete cluster. Repair
+after the tree moves a few cells, and on the routed base one scan port buffer
+stands 402 um from a cluster.
+
+A wire of 400 um is about 80 fF. At the slow corner the cell tables give, at
+that load, 0.46 ns for buf_4, 0.49 ns for inv_2, 0.57 ns for nand2_2, 0.91 ns
+for mux2_2, 1.27 ns for a21oi_2 and 1.99 ns for xor2_1, whose slew of 2.5 ns
+then breaks the 1.5 ns limit. The exclusive-OR cells thus reach about 250 um
+(45 fF), and a spare at full reach needs a path with about 1.3 ns of slack.
+The lanes' multiplier paths (0.54 ns of setup slack) can't take a spare, the
+control paths of the lanes (0.84 ns and more), sequencer (2.8 ns) and read
+port (1.9 ns) can.
+
+The median split places the sequencer's two clusters in the two halves of
+its datapath, 247 and 323 um from its control registers, where builder1 is
+nearer (164 um), and its north band of about 170 registers is served by the
+lane clusters. Lanes 0 to 3 interleave, so their clusters stand within 50 um
+of each other, and a change in a lane uses the nearest lane cluster.
 
 Connections. Every input is tied to the tie cell of its own cluster: the
 gates' inputs to its high output, the flip-flops' data, scan data, scan
@@ -755,17 +801,45 @@ scan enable is tied low, so the 70 spare flip-flops stay outside the chains.
 The spare flip-flops' clocks are tied off, not joined to the tree. Joined,
 they would add 70 sinks to the leaf groups that the tree balances and be
 clocked in every cycle, about 0.3 mW at the rate of a free-running lane
-register, against a power margin of about 1 mW. Tied, they cost nothing until
-used. A change that uses one joins its clock pin to the nearest leaf net of
-its domain, a leaf buffer's or gate copy's output, which adds one pin (2.4
-fF) and the new wire to that leaf, and is then checked with the clock report
-for insertion and skew. The reset pin is tied low, so the flop holds 0. A
-change joins it to its domain's synchronized reset, or ties it high.
+register, against a power margin of about 1 mW. With the branches to their leaves (7 to 42 fF each)
+they would cost 0.5 to 1.0 mW. Tied, they cost nothing until used, and a
+change of two flops costs 10 to 20 uW.
+
+A change that uses a spare flip-flop picks its clock leaf by the enable the
+new register needs first: an ungated leaf buffer, or exactly the gate copy
+of the registers it works with, since joining another gate's copy changes
+the function. Among those it takes the nearest leaf below its fanout limit
+(14 registers for a leaf buffer, 6 for a gate copy). Since release 1.3 the
+lightly loaded leaves are the weakest cells (clkbuf_4 and clock delay cells),
+so two spare flops and their branch can add 20 to 120 ps of delay and break
+the 150 ps clock slew at the typical corner. The change is then held to the
+clock report (insertion and skew), to sign-off's clock slew, and to hold at
+the fast corner on the leaf's own sinks and the new flops with the flow's
+0.15 ns margin; a buf_2 or buf_4 of the cluster (0.12 to 0.15 ns at the fast
+corner) serves as a hold delay. The reset pin is tied low, so the flop holds
+0. A change joins it to one of its domain's active-low reset buffer nets
+after the test-mode select (within 14 to 100 um of the unit clusters), and
+recovery and removal are then checked in both modes.
+
+The readnorth cluster serves logic at the revision's north pins, which run
+41 to 244 um from it. Its flip-flops have no read-port clock leaf within
+200 um, so a change that needs flops for the read port uses readeast's, which
+lie at most 160 um from the read port's registers in both revisions.
+
+A cluster holds one cell of each two-input kind. Four NAND2, say, come from
+substitutes such as a21oi_2 with one input on the cluster's low tie, or
+and2_2 with inv_2, and the change re-ties the inputs it frees.
 
 Names. A spare is spare_CLUSTER_CELL_N (spare_lane7_nand2_2_0), the tie cell
 spare_CLUSTER_tie, and the tie nets spare_CLUSTER_high and spare_CLUSTER_low.
-The flow, the checks and sign-off's configuration find them by the pattern
-spare_*, which matches nothing else in the netlist.
+The flow and the checks find them by the pattern spare_*, which matches
+nothing else in the netlist. Sign-off needs no entry for them: its structure,
+equivalence and LVS checks pass with them (run 019).
+
+A used spare keeps its name. The metal-only change will give the floorplan
+check and the final stage the list of spares it used, lists them in its
+sign-off comparison with the base, and says that the new registers are
+outside the chains and have no scan coverage.
 
 Protection. The spare stage runs between placement and the tree and saves its
 own database, from which the tree stage starts. The clusters are placed FIRM

@@ -183,6 +183,27 @@ Runs
      - as runs 014 and 015
      - 0
      - 486,962
+   * - 019
+     - 143e8dd to 8b8e168
+     - spare cells placed and routed; whole sign-off of the first placement
+       passed all but rebuilt and record; tree sizing and route repair
+       changed after it
+     - +0.630
+     - 0
+     - +0.098
+     - 4 (4 global routing cells)
+     - 0
+     - 499,040
+   * - 020
+     - 33336cd
+     - release 1.3: both revisions SIGNOFF PASS with --record, then the
+       release bars and make signoff from a clean clone
+     - +0.327
+     - 0
+     - +0.101
+     - 4 (4 global routing cells)
+     - 0
+     - 493,661
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
@@ -193,4 +214,5 @@ catches every drawn mutant), 008 (die at the origin), 009 (the I/O
 revision), 010 (release 1.0), 011 (release 1.0's power by class), 012 (the
 clock tree trials of release 1.1), 013 (clock-pin slew), 014 (release 1.1
 base), 015 (its I/O revision), 016 (release 1.1), 017 (release 1.2, the
-clock activity test) and 018 (the activity test against changes of our own).
+clock activity test), 018 (the activity test against changes of our own),
+019 (spare cells and the clock tree sizing) and 020 (release 1.3).
