@@ -87,3 +87,19 @@ Project checks
 layout (the final stage's spare check). ``make equiv`` proved the spare
 stage's netlist equal to the RTL, and ``make activity`` passed on the RTL and
 the routed netlist with the spares in it.
+
+Release
+-------
+
+``signoff run --release`` at eaa3924, beside each other and beside a
+``make signoff`` in a clean clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+
+Release 1.2 (7b0b6c1, its documents after 4c791db) was rebuilt from its
+commit in a separate clone with ``make all`` and gave its released clock
+report (3.404 and 0.556 ns). Releases 1.1 and 1.0 were not rebuilt in this
+run; run 017 rebuilt them.
