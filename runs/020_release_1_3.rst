@@ -103,3 +103,13 @@ Release 1.2 (7b0b6c1, its documents after 4c791db) was rebuilt from its
 commit in a separate clone with ``make all`` and gave its released clock
 report (3.404 and 0.556 ns). Releases 1.1 and 1.0 were not rebuilt in this
 run; run 017 rebuilt them.
+
+``make signoff`` from a clean clone of eaa3924, with an empty build folder
+and an empty HOME, at 6 threads beside the two release runs, took 98 min and
+ended in SIGNOFF PASS for both configurations (31 and 32 passed) with the
+README's figures: 98.64 and 98.63 mW, setup +0.327 ns, hold +0.101 ns,
+sign-off skew 0.482 and 0.480 ns, cell area 493,661 um2. Its clock report
+read 3.346 and 0.506 ns, as above. All of the project's checks ran in it,
+and passed: bad inputs, equivalence, lane counts, four-state check, scan
+shift, clock activity, views, and the revision's checks with the replay.
+.ci/run passed its 12 steps on a clean clone of abf590d with HOME unset.
