@@ -19,7 +19,8 @@ SIM_BENCH_FILES ?= model/smg_model.sv tb/smg_tb.sv
 SIM_BENCH_TOP ?= smg_tb
 SIM_TIMESCALE ?= 1ns/1ps
 SIM_SOURCES = $(SIM_KIT_MODELS) $(SIM_RTL_FILES) $(SIM_BENCH_FILES)
-SIM_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_DESIGN ?= design.json
+SIM_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 SIM_RUN_LIST := $(SIM_BUILD)/runs.txt
 SIM_LANES ?= 6 7
 SIM_CYCLE_LIMIT ?= 4600
@@ -38,9 +39,9 @@ VERILATOR_RUN_ARGS := +verilator+error+limit+100
 .PHONY: bench bench-verilator bench-lanes xcheck scan-shift
 
 # RUN LIST
-$(SIM_RUN_LIST): design.json
+$(SIM_RUN_LIST): $(SIM_DESIGN)
 	@mkdir -p $(@D)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	@python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' > $@
 
 # sim_judge LOG STATUS VERDICT: the last line of the bench's own output must be VERDICT, and any error fails.
 # Lines starting with "- " are Verilator's closing report, lines starting with "poppy:" are Poppy's summary.
