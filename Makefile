@@ -326,3 +326,6 @@ include flow/eco_checks.mk
 signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift activity views eco-checks views-smg_eco
 	signoff run signoff/smg.toml
 	signoff run signoff/smg_eco.toml
+
+# METAL-ONLY CHANGE
+include eco/fix.mk
