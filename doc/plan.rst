@@ -893,3 +893,175 @@ supply nets' wires and vias equal the base's, at most 5% of the base's
 standard cells are added, resized or moved, and both clocks' insertion and
 skew lie within 5 ps of the base's.
 
+
+Metal-only change
+-----------------
+
+Release 1.4 adds one status flag to both revisions of release 1.3 without
+touching their base layers. STATUS bit 4, unheld_access, records a read or a
+release that the read port sampled while no set was held: such a read returns
+0 and such a release is ignored, so a sequencing fault downstream would
+otherwise leave no trace at the register port. The flag stays set until the
+next core reset. The change is made by one script (``eco/smg_fix.tcl``) on each
+revision's 1.3 final database, from spare cells and new wires only, and the
+RTL, model and testbench changes are patches in ``eco/fix`` that make applies
+to copies.
+
+Logic. In RTL terms the read port gains the register
+
+- ``unheld_access <= unheld_access | ((read_pin | release_pin) & ~rd_set_ready)``,
+  reset by the core reset,
+
+and smg_regs returns it in bit 4 of the STATUS read value. A read or release
+sampled at the edge at which rd_set_ready rises sees rd_set_ready high in the
+next cycle, acts on the set, and does not set the flag. In gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - cluster
+     - function
+   * - inv_2
+     - readeast
+     - ready_n = ~rd_set_ready
+   * - o21ai_2
+     - readeast
+     - set_n = ~((read_pin | release_pin) & ready_n)
+   * - inv_2
+     - readeast
+     - flag_n = ~flag
+   * - nand2_2
+     - readeast
+     - next = ~(set_n & flag_n), the flag's D
+   * - sdfrtp_1
+     - readeast
+     - the flag
+   * - buf_4
+     - readeast, spread08, spread04, sequencer1, builder0, spread13, spread14
+     - repeaters from the read port to the register port
+   * - and2_2
+     - bridge
+     - status = STATUS decode & flag
+   * - or2_2
+     - bridge
+     - bit 4's read value | status
+
+That is 14 of the 560 spares. The script finds every tapped net by query of
+the names that synthesis kept. The sampled read and release and the set flag
+are the outputs of the registers u_read_port.read_pin, release_pin and
+rd_set_ready. Bit 4's read value is the input of u_regs.rdata_hold[4]'s
+next-state gate (an a22o that selects between the held value and the read
+value) that has no other load, and the script checks that its cone reads
+u_regs.pending_count[4] and u_regs.g_code[0].code[4]. The STATUS decode
+(address 0x12) is one net in 1.3: the input paired, in the same AND term of
+the read multiplexer, with every STATUS field register that an AND-OR gate
+reads (commit_rejected and the two counters' bits). The script takes it only
+if all nine such terms give the same net. The decode is not gated by the read
+strobe, because the a22o already selects the read value only on a read, so
+rdata_hold[4] changes only on a read, as before.
+
+Placement. The flag goes on the read port side, in the readeast cluster, so
+its next-state logic is local and the one long wire starts at a register with
+the whole cycle to reach the register port. The read port is at the northeast
+corner and rdata_hold[4] in the west block, about 3.4 mm apart. The wire runs
+down the channel east of the response banks and along the south band, below
+the bank row, and so stays out of the congested band between the macro rows
+where the lanes sit. The script chains the free buf_4 spares, each the one
+within 700 um that lies nearest the register port, after a first buffer in the
+flag's own cluster so that the flag drives only its neighbours. Run 021 gives
+these routed lengths and slews at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - from
+     - length (um)
+     - worst slew (ns)
+   * - u_read_port.unheld_access
+     - flag
+     - 26
+     - 0.203
+   * - unheld_access_0
+     - readeast buf_4
+     - 560
+     - 0.278
+   * - unheld_access_1
+     - spread08 buf_4
+     - 629
+     - 0.467
+   * - unheld_access_2
+     - spread04 buf_4
+     - 696
+     - 0.403
+   * - unheld_access_3
+     - sequencer1 buf_4
+     - 706
+     - 0.493
+   * - unheld_access_4
+     - builder0 buf_4
+     - 427
+     - 0.328
+   * - unheld_access_5
+     - spread13 buf_4
+     - 726
+     - 0.405
+   * - unheld_access_6
+     - spread14 buf_4
+     - 562
+     - 0.339
+   * - u_regs.read_value_4
+     - bridge or2_2
+     - 104
+     - 0.195
+
+Every slew is below a third of the 1.5 ns limit and no pin is over its
+capacitance limit. The path from the flag to rdata_hold[4] takes 5.9 ns at
+the slow corner (the seven buffers about 0.5 ns each) and has 5.44 ns of slack
+with OCV and the 0.37 ns uncertainty. The STATUS decode's path from the held
+address keeps its crossing bound of 10 ns, with 3.08 ns of slack.
+
+Clock leaf. By the hookup rule (section Spare cells) the flag is ungated, so
+it takes an ungated leaf buffer: the nearest clk_core leaf below its fanout
+limit of 14 that already drives read port registers. That is clock_leaf_196,
+a clkbuf_4 11 um from the flag with 7 sinks, now 8. Its slew at the slow
+corner is 0.124 ns. The own clock report gives clk_core 3.346 ns insertion
+and 0.503 ns skew on the changed base (0.500 ns on the changed I/O revision),
+against 3.346 and 0.506 ns in 1.3, within 3.5 and 0.6 ns.
+
+Reset. RESET_B joins the net that resets read_pin, a branch of the core
+reset's buffer tree after the test-mode select, so the flag clears with every
+core reset in both modes and a clk_cfg reset leaves it alone. Recovery and
+removal are timed by sign-off on that net in both modes.
+
+Hold. At the fast corner, on the extracted routes of run 021, the flag's D
+has 0.289 ns of hold slack, rdata_hold[4] 0.295 ns and the two scan inputs
+0.246 and 0.329 ns, all above the flow's 0.15 ns margin, so no hold buffer is
+needed. The leaf's other seven sinks keep at least 1.28 ns at D and 0.25 ns at
+their scan inputs.
+
+Scan. The flag joins the chain of the nearest read port scan flop that
+follows another one: it takes raw_word[5]'s scan input (raw_word[4]'s output)
+and gives raw_word[5] its own output. Chain 6 grows from 1,235 to 1,236 flops,
+and every register stays in a chain.
+
+I/O revision. The same script runs on smg_eco's final database. Its cells
+are the base's, so it picks the same spares, leaf, chain position and
+repeaters, and only the read port's pins and their wires differ.
+
+Routing. Only the 32 nets whose pins change lose their wires (14 new nets,
+the tapped nets, the clock leaf, the reset and scan enable branches, the chain
+net, and the ties that the used spares leave) and are routed again, globally
+and then in detail, with every cell locked. Timing, slew and capacitance are
+judged on the global routes first, and the script stops on a violation. An
+antenna violation would be mended by routing alone, because a diode would be a
+new cell. The script stops on any router or antenna violation and on any cell
+that differs from the base in master, place or orientation.
+
+Checks. Sign-off's [frozen] comparison keeps the base layers, the pins and
+their order, the outline and the clock tree, with the flag named as the tree's
+one new sink, and met5. Equivalence with the change's synthesized RTL proves
+the new function. The floorplan check holds the unused spares to this plan
+and the used ones to their 1.3 cell and place, and the scan shift runs
+through the lengthened chain.

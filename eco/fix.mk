@@ -69,3 +69,70 @@ $(call fix_final,$(1))/$(TOP).gds: $(call fix_final,$(1))/$(TOP).odb flow/stream
 	$$(call stream_gds,$$(@D))
 endef
 $(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_stage,$(revision))))
+
+# CLOCK REPORTS
+.PHONY: fix-clock-report
+
+fix-clock-report: fix
+	@for revision in $(FIX_REVISIONS); do \
+	    $(MAKE) --no-print-directory clock-report CLOCK_DIR=$(FIX_DIR)/$$revision/final || exit 1; \
+	done
+
+# EQUIVALENCE
+# Each changed layout's netlist against the change's RTL, with the change's synthesis as the hints.
+.PHONY: fix-equiv
+
+fix-equiv: fix fix-synth
+	@for revision in $(FIX_REVISIONS); do \
+	    $(MAKE) --no-print-directory equiv RTL_LIST=$(FIX_RTL_LIST) SYNTH_DIR=$(FIX_SYNTH_DIR) \
+	        EQUIV_NETLIST=$(FIX_DIR)/$$revision/final/$(TOP).v EQUIV_DIR=$$(cd $(BUILD) && pwd -P)/fix/equiv_$$revision || exit 1; \
+	done
+
+# HAND-OFF VIEWS
+# Each changed revision's views, its spare-cell list with the used spares marked, and a package that replays the
+# change on the revision's 1.3 final database.
+FIX_REPLAY_COMMON := eco/smg_fix.tcl constraints/smg_common.sdc flow/settings.tcl flow/corners.tcl flow/constraints.tcl \
+    flow/extraction.tcl $(PNR_SETUP)
+FIX_REPLAY_FILES_smg_fix := $(FIX_REPLAY_COMMON) $(SDC_FUNC)
+FIX_REPLAY_FILES_smg_eco_fix := $(FIX_REPLAY_COMMON) $(ECO_SDC_FUNC) eco/smg_func.sdc.patch
+
+# fix_revision REVISION
+define fix_revision
+VIEW_EXTRA_$(1) := spare_cells.csv $(TOP)_replay.tar
+$(eval $(call hand_off_views,$(1),$(call fix_final,$(1))/$(TOP).odb,$(call fix_final,$(1))/$(TOP).gds,$(FIX_SDC_$(1)),constraints/smg_shift.sdc))
+
+$(BUILD)/views/$(1)/spare_cells.csv: $(SPARE_LIST) $(call fix_final,$(1))/$(TOP).odb
+	@mkdir -p $$(@D)
+	awk -F , 'FNR == NR { used[$$$$1] = 1; next } FNR == 1 { print $$$$0 ",used"; next } { print $$$$0 "," ($$$$1 in used ? "yes" : "no") }' \
+	    $(call fix_final,$(1))/reports/used_spares.txt $(SPARE_LIST) > $$@
+	@test $$$$(grep -c ',yes$$$$' $$@) -eq $$$$(wc -l < $(call fix_final,$(1))/reports/used_spares.txt) \
+	    || { echo "views: $$@ does not mark every used spare"; exit 1; }
+
+$(BUILD)/views/$(1)/$(TOP)_replay.tar: $(FIX_REPLAY_FILES_$(1))
+	@mkdir -p $$(@D)
+	tar --create --file $$@ --mtime=@0 --owner=0 --group=0 --numeric-owner --mode=a+r,go-w $$^
+
+views-$(1): replay-$(1)
+
+# The package is unpacked alone and the script runs there on the revision's 1.3 database with only the environment
+# below. Its DEF must be the changed revision's, byte for byte; without the common constraints it must fail.
+replay-$(1): $(BUILD)/views/$(1)/$(TOP)_replay.tar $(call fix_final,$(1))/$(TOP).odb
+	@rm -rf $(FIX_DIR)/$(1)/replay && mkdir -p $(FIX_DIR)/$(1)/replay
+	$$(call fix_replay,$(1),$(FIX_DIR)/$(1)/replay) || { grep -E 'FAIL|ERROR|^Error' $(FIX_DIR)/$(1)/replay/replay.log; exit 1; }
+	@cmp $(FIX_DIR)/$(1)/replay/$(TOP).def $(call fix_final,$(1))/$(TOP).def \
+	    || { echo "replay-$(1): FAIL the replayed DEF differs from $(call fix_final,$(1))/$(TOP).def"; exit 1; }
+	@echo "replay-$(1): the replayed DEF equals $(call fix_final,$(1))/$(TOP).def, sha256 $$$$(sha256sum < $(FIX_DIR)/$(1)/replay/$(TOP).def | cut -c 1-16)"
+	@rm -rf $(CASES_DIR)/replay_missing_$(1)
+	$$(call expect_failure,replay_missing_$(1),$$(call fix_replay,$(1),$(CASES_DIR)/replay_missing_$(1),rm constraints/smg_common.sdc),read file "constraints/smg_common.sdc": no such file)
+endef
+
+FIX_REPLAY_ENV = PATH="$$PATH" TOP=$(TOP) PNR_SETUP=$(PNR_SETUP) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+    LIB_SLOW=$(abspath $(LIB_SLOW)) LIB_FAST=$(abspath $(LIB_FAST)) SRAM_LIBS="$(abspath $(SRAM_LIBS))" \
+    RC_RULES_MAX=$(abspath $(RC_RULES_MAX))
+# fix_replay REVISION FOLDER EDIT: EDIT runs in the unpacked package before the script, which writes into FOLDER
+fix_replay = (scratch=$$(mktemp -d) && trap 'rm -rf "$$scratch"' EXIT && tar --extract --file $(abspath $(BUILD)/views/$(1)/$(TOP)_replay.tar) \
+    --directory "$$scratch" && cd "$$scratch" && $(if $(3),$(3) &&) env -i $(FIX_REPLAY_ENV) BASE_DB=$(abspath $(FIX_BASE_$(1))) \
+    FIX_SDC_FUNC=$(FIX_SDC_$(1)) STAGE_DIR=$(abspath $(2)) $(call run_pnr,eco/smg_fix.tcl,$(abspath $(2))/replay.log))
+
+.PHONY: $(foreach revision,$(FIX_REVISIONS),replay-$(revision))
+$(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_revision,$(revision))))

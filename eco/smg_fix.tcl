@@ -126,9 +126,11 @@ proc connect {inst pin net} {
     foreach object $kept { $object setDoNotTouch 1 }
 }
 
+set new_nets {}
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} { fail "net $name exists" }
+    lappend ::new_nets $net
     return $net
 }
 
@@ -436,9 +438,34 @@ set report [open $reports/new_paths.txt w]
 foreach pin $new_ends {
     puts $report [format "%-44s setup %s ns, hold %s ns" $pin [end_slack $pin max slow] [end_slack $pin min fast]]
 }
+# The leaf's other sinks, whose clock arrives later by the added load.
+foreach iterm [input_pins $leaf_net] {
+    set sink [$iterm getInst]
+    if {$sink eq $flag} continue
+    foreach data {D SCD} {
+        if {[$sink findITerm $data] eq "NULL"} continue
+        set pin [$sink getName]/$data
+        puts $report [format "%-44s setup %s ns, hold %s ns (leaf sink)" $pin [end_slack $pin max slow] [end_slack $pin min fast]]
+    }
+}
 close $report
 report_checks -path_delay max -corner slow -through [get_nets [$flag_net getName]] -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $reports/flag_setup.rpt
+
+# The new nets' routed lengths and worst slews at the slow corner, with the clock leaf for its added sink.
+set table [open $reports/new_nets.txt w]
+puts $table "net length_um loads worst_slew_ns"
+foreach net [concat $new_nets [list $leaf_net]] {
+    set slews {}
+    foreach iterm [$net getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend slews [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+    }
+    puts $table [format "%s %.0f %d %.3f" [$net getName] [expr {[[$net getWire] getLength] / double($dbu)}] \
+        [llength [input_pins $net]] [tcl::mathfunc::max {*}$slews]]
+    report_net -digits 3 [get_nets [$net getName]] >> $reports/new_nets.rpt
+}
+close $table
 report_checks -path_delay min -corner fast -to [get_pins [$flag getName]/D] -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $reports/flag_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $reports/setup_paths.rpt
