@@ -98,8 +98,6 @@ FIX_REPLAY_FILES_smg_eco_fix := $(FIX_REPLAY_COMMON) $(ECO_SDC_FUNC) eco/smg_fun
 
 # fix_revision REVISION
 define fix_revision
-VIEW_EXTRA_$(1) := spare_cells.csv $(TOP)_replay.tar
-$(eval $(call hand_off_views,$(1),$(call fix_final,$(1))/$(TOP).odb,$(call fix_final,$(1))/$(TOP).gds,$(FIX_SDC_$(1)),constraints/smg_shift.sdc))
 
 $(BUILD)/views/$(1)/spare_cells.csv: $(SPARE_LIST) $(call fix_final,$(1))/$(TOP).odb
 	@mkdir -p $$(@D)
@@ -135,4 +133,7 @@ fix_replay = (scratch=$$(mktemp -d) && trap 'rm -rf "$$scratch"' EXIT && tar --e
     FIX_SDC_FUNC=$(FIX_SDC_$(1)) STAGE_DIR=$(abspath $(2)) $(call run_pnr,eco/smg_fix.tcl,$(abspath $(2))/replay.log))
 
 .PHONY: $(foreach revision,$(FIX_REVISIONS),replay-$(revision))
+$(foreach revision,$(FIX_REVISIONS),$(eval VIEW_EXTRA_$(revision) := spare_cells.csv $(TOP)_replay.tar))
+$(foreach revision,$(FIX_REVISIONS),$(eval $(call hand_off_views,$(revision),$(call fix_final,$(revision))/$(TOP).odb,$(call \
+    fix_final,$(revision))/$(TOP).gds,$(FIX_SDC_$(revision)),constraints/smg_shift.sdc)))
 $(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_revision,$(revision))))
