@@ -115,7 +115,7 @@
      register_effect(we, addr, wdata);
      commit_open = 1'b0;
      cfg_req   = 1'b0;
-@@ -1856,6 +1899,168 @@
+@@ -1856,6 +1899,171 @@
      test_build_reset(1'b1);
    endtask
  
@@ -167,6 +167,9 @@
 +    int release_edge;
 +    int released;
 +    int delay;
++    int rises_before;
++    // Sets are counted from the start of the run, so this test counts from its own first set.
++    rises_before = rise_slots.size();
 +    set_engine(1'b0, READ_BLOCKS, 0, 0, 0, 1'b0);
 +    source_gap_pct = 0;
 +    expect_unheld(1'b0, "after the first reset");
@@ -227,8 +230,8 @@
 +    push_command(1'b1, inside_addr(4), 1'b1);
 +    drain_commands();
 +    release_edge = release_slot;
-+    wait_published(2);
-+    delay = rise_slots[1] - 1 - release_edge;
++    wait_published(rises_before + 2);
++    delay = rise_slots[rises_before + 1] - 1 - release_edge;
 +    $display("rd_set_ready rises %0d edges after a release with the next set waiting", delay);
 +    `CHECK(delay >= 2, ("rd_set_ready rose %0d edges after the release", delay))
 +    core_cycles(8);
@@ -238,7 +241,7 @@
 +    core_cycles(1500);
 +    release_then_access(delay, 1'b1, 1'b0, release_edge);
 +    drain_commands();
-+    check_rise_delay(release_edge, delay, 3);
++    check_rise_delay(release_edge, delay, rises_before + 3);
 +    push_command(1'b1, inside_addr(4), 1'b0);
 +    drain_commands();
 +    expect_unheld(1'b0, "after a read at the edge where rd_set_ready rose");
@@ -248,7 +251,7 @@
 +    released = sets_released;
 +    release_then_access(delay, 1'b0, 1'b1, release_edge);
 +    drain_commands();
-+    check_rise_delay(release_edge, delay, 4);
++    check_rise_delay(release_edge, delay, rises_before + 4);
 +    `CHECK(!held && sets_released == released + 2 && release_slot == release_edge + delay,
 +           ("bench: the release at the rise did not give set 4 back (%0d released)", sets_released - released))
 +    core_cycles(8);
@@ -258,8 +261,8 @@
 +    fill_buffers(2);
 +    release_then_access(delay - 1, 1'b1, 1'b0, release_edge);
 +    drain_commands();
-+    wait_published(6);
-+    check_rise_delay(release_edge, delay, 6);
++    wait_published(rises_before + 6);
++    check_rise_delay(release_edge, delay, rises_before + 6);
 +    expect_unheld(1'b1, "after a read one edge before rd_set_ready rose");
 +
 +    // Release one edge before the rise, which is ignored
@@ -270,8 +273,8 @@
 +    released = sets_released;
 +    release_then_access(delay - 1, 1'b0, 1'b1, release_edge);
 +    drain_commands();
-+    wait_published(8);
-+    check_rise_delay(release_edge, delay, 8);
++    wait_published(rises_before + 8);
++    check_rise_delay(release_edge, delay, rises_before + 8);
 +    `CHECK(held && sets_released == released + 1, ("bench: the release before the rise was not ignored"))
 +    expect_unheld(1'b1, "after a release one edge before rd_set_ready rose");
 +    push_command(1'b0, 10'h0, 1'b1);
@@ -284,11 +287,12 @@
    // MAIN
  
    initial begin
-@@ -1893,6 +2098,7 @@
+@@ -1888,6 +2096,8 @@
+       "core_reset": begin
+         test_core_reset();
+         test_build_reset();
++        core_reset_pulse(4);
++        test_unheld_access();
+       end
+       "core_reset_cfg":  test_core_reset_cfg();
        "cfg_reset":       test_cfg_reset();
-       "est_last":        test_est_last();
-       "test_mode_reset": test_test_mode_reset();
-+      "unheld_access":   test_unheld_access();
-       default:           `CHECK(0, ("unknown test %s", test_name))
-     endcase
-     finish_run();
