@@ -470,6 +470,55 @@ constraints, so a package taken from the script's own ``source`` lines would
 lack it. The check runs the replay at the thread count of the build. Whether
 another count gives the same DEF has not been checked.
 
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 adds one revision of each: smg_fix, made from the base, and
+smg_eco_fix, made from the I/O revision. Each keeps its 1.3 base layers (every
+cell, its master, place and orientation, taps, fill and decap), its pins and
+met5, and gains STATUS bit 4, unheld_access (interface specification, section
+Register port). The flag is built from 14 spare cells and new wires, and 32
+nets were routed again. smg and smg_eco stay as release 1.3 shipped them, and
+their bit 4 reads 0.
+
+A top that already holds a 1.3 revision takes the matching changed one. Only
+the metal masks met1 to met4 and their vias differ. The cell name, the outline,
+the LEF and the pin order (smg.lef, smg_pins.csv) equal 1.3's byte for byte, so
+the top's floorplan and routing to the block stand.
+
+====================== ========================================================
+view                   against the matching 1.3 revision
+====================== ========================================================
+smg.lef, smg_pins.csv  unchanged
+smg.gds                met1 to met4 and their vias differ on the changed nets
+smg.v                  the 14 used spares connected, 14 new nets
+SPEF, Liberty          rebuilt from the changed layout, and checked against its
+                       own timing as 1.3's were; the values differ from 1.3's
+SDC (both modes)       rebuilt; a port budget's reference register can differ,
+                       since it is chosen by clock arrival
+spare_cells.csv        1.3's list with a column used (yes or no)
+smg_replay.tar         the change's replay package
+====================== ========================================================
+
+The used spares keep their names, so spare_cells.csv still lists them, marked
+used. The flag is the register spare_readeast_sdfrtp_1_0, clocked by
+clock_leaf_196 and reset by the core reset, and it sits in scan chain 6, which
+now holds 1,236 flip-flops. The other scan chains keep their lengths.
+
+The change replays on each 1.3 database as the I/O revision does (section
+Replay package). Each changed revision's views carry smg_replay.tar with
+eco/smg_fix.tcl, the functional constraints that the revision is timed with
+(constraints/smg_func.sdc for smg_fix, build/eco/constraints/smg_func.sdc with
+its patch for smg_eco_fix), constraints/smg_common.sdc, flow/settings.tcl,
+flow/corners.tcl, flow/constraints.tcl, flow/extraction.tcl and
+tools/pnr_setup.tcl. The script reads TOP, BASE_DB (the revision's 1.3 final
+database: build/flow/final/smg.odb or build/eco/final/smg.odb), FIX_SDC_FUNC,
+SRAM_LIBS, PNR_SETUP, STAGE_DIR, LIB_SLOW, LIB_FAST, RC_RULES_MAX and
+PLATFORM_DIR, as in that section. ``make views-smg_fix`` and
+``make views-smg_eco_fix`` replay each package alone in a temporary folder and
+compare the DEF with the changed revision's by ``cmp``, and the same replay
+without constraints/smg_common.sdc must fail.
+
 Open items
 ----------
 

@@ -301,6 +301,9 @@ are carried out one at a time, in order.
    * - 3
      - set_held
      - equal to rd_set_ready
+   * - 4
+     - unheld_access
+     - a read or release has been sampled with no set held since the last core reset (release 1.4 changed revisions only, see below)
    * - 15:8
      - sets_done
      - sets written to an output buffer since the last core reset, modulo 256
@@ -322,6 +325,18 @@ Commit rules:
 The status fields are sampled when the read is carried out in clk_core, so a
 read that meets a change of state returns the old or the new value, and that
 order is free.
+
+unheld_access is set at every clk_core edge at which rd_en or rd_release is
+sampled high while no set is held, that is by the reads that return 0 for
+that reason and by the releases that are ignored. A read or release that acts
+on a set never sets it, including one sampled at the edge at which
+rd_set_ready rises again. The flag stays set until the next core reset and is
+0 from a core reset. A clk_cfg reset alone leaves it as it is.
+
+The field is present in the metal-only changed revisions of release 1.4,
+smg_fix (of the base) and smg_eco_fix (of the I/O revision). In the
+unchanged revisions smg and smg_eco, bit 4 reads 0. Every other register,
+field and timing is the same in all four.
 
 Read port
 ---------
