@@ -134,6 +134,8 @@ SIM_SCAN_BAD := tests/cases/scan_shift_short_chain.py
 SIM_SCAN_BAD_CHAIN := 3
 SIM_SCAN_DIR = $(SIM_BUILD)/scan_shift
 SIM_SCAN_SECONDS ?= 600
+# A changed netlist's used spares, one a line: its spare flip-flops among them are registers in the chains.
+SIM_SCAN_USED ?=
 
 # scan_run NETLIST LOG: run the shift bench on NETLIST, timed, with the SRAMs' access lines left out of LOG.
 define scan_run
@@ -145,18 +147,21 @@ grep -v -E '$(SIM_QUIET)' $(2).raw > $(2); rm -f $(2).raw; \
 last=$$(grep -v -E '^poppy:' $(2) | tail -n 1)
 endef
 
-# scan_count NETLIST: every flip-flop of NETLIST is in a chain but the spares, whose pins are all tied.
+# scan_count NETLIST: every flip-flop of NETLIST is in a chain but the unused spares, whose pins are all tied.
 define scan_count
 flops=$$(grep -cE '^ *sky130_fd_sc_hd__s?df[a-z]*_[0-9]+ ' $(1)); \
 spares=$$(grep -cE '^ *sky130_fd_sc_hd__s?df[a-z]*_[0-9]+ +spare_' $(1)); \
+$(if $(SIM_SCAN_USED),used=$$(grep -E '^ *sky130_fd_sc_hd__s?df[a-z]*_[0-9]+ +spare_' $(1) \
+    | awk 'FNR == NR { used[$$1] = 1; next } $$2 in used' $(SIM_SCAN_USED) - | wc -l); spares=$$((spares - used)); )\
 chained=$$(awk 'NR > 1 { sum += $$2 } END { print sum + 0 }' $(SIM_SCAN_CHAINS)); \
-echo "scan-shift: $$flops flip-flops, $$chained in the chains, $$spares spares outside them with every pin tied"; \
+echo "scan-shift: $$flops flip-flops, $$chained in the chains, $$spares spares outside them with every pin tied$(if $(SIM_SCAN_USED), and $$used used in them)"; \
 [ $$flops -gt 0 ] && [ $$((flops - spares)) -eq $$chained ]
 endef
 
 scan-shift:
 	@mkdir -p $(SIM_SCAN_DIR)
 	@test -f $(SIM_SCAN_NETLIST) || { echo "scan-shift: no netlist $(SIM_SCAN_NETLIST)"; exit 1; }
+	@test -z "$(SIM_SCAN_USED)" || test -f "$(SIM_SCAN_USED)" || { echo "scan-shift: no list of used spares $(SIM_SCAN_USED)"; exit 1; }
 	@$(call scan_count,$(SIM_SCAN_NETLIST)) || { echo "scan-shift: FAIL flip-flops outside the chains"; exit 1; }
 	@sed 's/ spare_lane7_sdfrtp_1_0 / lane7_sdfrtp_1_0 /' $(SIM_SCAN_NETLIST) > $(SIM_SCAN_DIR)/smg_unchained_flop.v
 	@if ($(call scan_count,$(SIM_SCAN_DIR)/smg_unchained_flop.v)) > $(SIM_SCAN_DIR)/unchained_flop.log; then \
@@ -182,6 +187,8 @@ SIM_ACTIVITY_PROBES := scripts/activity_probes.py
 SIM_ACTIVITY_NETLIST ?= build/flow/final/smg.v
 SIM_ACTIVITY_RUNS ?= workload code_counts core_reset test_mode_reset:scan_edges=3:scan_reset_edges=2
 SIM_ACTIVITY_DIR ?= $(SIM_BUILD)/activity
+# Registers of a changed netlist, by their RTL names, whose clock must see every edge.
+SIM_ACTIVITY_UNGATED ?=
 
 .PHONY: activity activity-rtl activity-netlist
 
@@ -211,7 +218,7 @@ activity-rtl:
 
 activity-netlist:
 	@test -f $(SIM_ACTIVITY_NETLIST) || { echo "activity: no netlist $(SIM_ACTIVITY_NETLIST)"; exit 1; }
-	@$(call activity_view,netlist,$(SIM_ACTIVITY_NETLIST),--netlist $(SIM_ACTIVITY_NETLIST))
+	@$(call activity_view,netlist,$(SIM_ACTIVITY_NETLIST),--netlist $(SIM_ACTIVITY_NETLIST)$(foreach register,$(SIM_ACTIVITY_UNGATED), --ungated $(register)))
 
 # The workload's table of edges by gate class comes from each view.
 activity:
