@@ -836,10 +836,10 @@ The flow and the checks find them by the pattern spare_*, which matches
 nothing else in the netlist. Sign-off needs no entry for them: its structure,
 equivalence and LVS checks pass with them (run 019).
 
-A used spare keeps its name. The metal-only change will give the floorplan
-check and the final stage the list of spares it used, lists them in its
-sign-off comparison with the base, and says that the new registers are
-outside the chains and have no scan coverage.
+A used spare keeps its name. A metal-only change gives the floorplan check
+and the scan shift the list of spares it used, and a spare flip-flop that
+becomes a register joins the nearest scan chain by rewiring (section
+Metal-only change).
 
 Protection. The spare stage runs between placement and the tree and saves its
 own database, from which the tree stage starts. The clusters are placed FIRM

@@ -25,7 +25,7 @@ $(FIX_SRC)/.patched: $(FIX_PATCHES) $(RTL_LIST) $(RTL_FILES) rtl/smg_defines.svh
 	@touch $@
 
 # SYNTHESIS
-# The change's RTL synthesized as the base's is, for the equivalence of the changed layouts.
+# The change's RTL synthesized as the base's is, the reference for sign-off's equivalence of the changed layouts.
 FIX_SYNTH_DIR := $(FIX_DIR)/synth
 
 fix-synth: fix-sources
@@ -78,15 +78,15 @@ fix-clock-report: fix
 	    $(MAKE) --no-print-directory clock-report CLOCK_DIR=$(FIX_DIR)/$$revision/final || exit 1; \
 	done
 
-# EQUIVALENCE
-# Each changed layout's netlist against the change's RTL, with the change's synthesis as the hints.
-.PHONY: fix-equiv
+# PICTURES
+# Each change alone beside the macros.
+.PHONY: fix-pictures
 
-fix-equiv: fix fix-synth
-	@for revision in $(FIX_REVISIONS); do \
-	    $(MAKE) --no-print-directory equiv RTL_LIST=$(FIX_RTL_LIST) SYNTH_DIR=$(FIX_SYNTH_DIR) \
-	        EQUIV_NETLIST=$(FIX_DIR)/$$revision/final/$(TOP).v EQUIV_DIR=$$(cd $(BUILD) && pwd -P)/fix/equiv_$$revision || exit 1; \
-	done
+fix-pictures: $(foreach revision,$(FIX_REVISIONS),$(call fix_final,$(revision))/$(TOP)_change.png)
+
+$(FIX_DIR)/%/final/$(TOP)_change.png: $(FIX_DIR)/%/final/$(TOP).odb eco/fix_picture.tcl
+	DEF=$(<D)/$(TOP).def CHANGED=$(<D)/reports/changed_nets.txt USED=$(<D)/reports/used_spares.txt IMAGE=$@ \
+	    $(call run_openroad,eco/fix_picture.tcl,$(<D)/picture.log)
 
 # HAND-OFF VIEWS
 # Each changed revision's views, its spare-cell list with the used spares marked, and a package that replays the
@@ -137,3 +137,4 @@ $(foreach revision,$(FIX_REVISIONS),$(eval VIEW_EXTRA_$(revision) := spare_cells
 $(foreach revision,$(FIX_REVISIONS),$(eval $(call hand_off_views,$(revision),$(call fix_final,$(revision))/$(TOP).odb,$(call \
     fix_final,$(revision))/$(TOP).gds,$(FIX_SDC_$(revision)),constraints/smg_shift.sdc)))
 $(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_revision,$(revision))))
+include eco/fix_checks.mk

@@ -66,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--defines", required=True)
     parser.add_argument("--netlist", help="flat netlist; the RTL's names when left out")
+    parser.add_argument("--ungated", action="append", default=[], metavar="REGISTER",
+                        help="a register of the netlist, named by its output net, whose clock is never gated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -133,6 +135,19 @@ def main():
         state = {"issuing": f"{bits('gram_state')} == 2'd1", "c0": bits("c0"), "count": bits("count"),
                  "offset": bits("offset"), "lag": bits("lag")}
 
+    # UNGATED REGISTERS
+    # Each is found as the one flip-flop whose Q drives the register's net, and its clock pin is probed.
+    ungated = []
+    if args.ungated and args.netlist is None:
+        sys.exit("activity_probes: ungated registers are probed in a netlist only")
+    for register in args.ungated:
+        flops = [name for name, output in re.findall(r"^\s*sky130_fd_sc_hd__\w*df\w*\s+\\?(\S+)\s*\([^;]*?\.Q\(\s*\\?(\S+?)\s*\)", text, re.M | re.S)
+                 if output == register]
+        if len(flops) != 1:
+            missing.append(f"ungated register {register}: {len(flops)} flip-flops drive a net of that name")
+            continue
+        ungated.append((register, flops[0]))
+
     if missing:
         for line in missing:
             print(f"activity_probes: unreachable {line}")
@@ -147,6 +162,7 @@ def main():
         f"localparam int Gates = {len(gates)};",
         f"localparam int Ports = {len(PORTS)};",
         f"localparam int Classes = {len(classes)};",
+        f"localparam int Ungated = {len(ungated)};",
         "",
         "wire [Gates-1:0] gate_clock;",
         "wire [Gates-1:0] gate_enable;",
@@ -158,6 +174,7 @@ def main():
         "wire [4:0]       seq_count;",
         "wire [5:0]       seq_offset;",
         "wire             seq_lag;",
+        f"wire [{max(len(ungated), 1) - 1}:0]       ungated_clock;",
         "string           gate_name [Gates];",
         "int              gate_class [Gates];",
         "int              gate_lane [Gates];",
@@ -167,6 +184,7 @@ def main():
         "int              port_bank [Ports];",
         "int              port_index [Ports];",
         "string           class_name [Classes];",
+        f"string           ungated_name [{max(len(ungated), 1)}];",
         "",
     ]
     for index, (cell, _, _, _, _) in enumerate(gates):
@@ -177,6 +195,8 @@ def main():
         lines.append(f"assign port_select_n[{index}] = {macro_ref(wrapper + '.u_macro')}.csb{port};")
         write = f"{macro_ref(wrapper + '.u_macro')}.web0" if port == 0 else "1'b1"
         lines.append(f"assign port_write_n[{index}] = {write};")
+    for index, (_, flop) in enumerate(ungated):
+        lines.append(f"assign ungated_clock[{index}] = {netlist_ref(flop)}.CLK;")
     lines.append(f"assign seq_issuing = {state['issuing']};")
     lines.append(f"assign seq_c0 = {state['c0']};")
     lines.append(f"assign seq_count = {state['count']};")
@@ -195,10 +215,13 @@ def main():
         lines.append(
             f'  port_name[{index}] = "{wrapper} port {port}"; port_bank[{index}] = {bank}; port_index[{index}] = {port};'
         )
+    for index, (register, flop) in enumerate(ungated):
+        lines.append(f'  ungated_name[{index}] = "{register} ({flop})";')
     lines.append("end")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"activity_probes: {view}: {len(gates)} gate cells, {len(PORTS)} SRAM ports")
+    registers = f", {len(ungated)} ungated register{'s' if len(ungated) > 1 else ''}" if ungated else ""
+    print(f"activity_probes: {view}: {len(gates)} gate cells, {len(PORTS)} SRAM ports{registers}")
 
 
 if __name__ == "__main__":

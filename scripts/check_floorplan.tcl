@@ -1,5 +1,6 @@
 source flow/settings.tcl
-# A second settings file, for a bad input, can override these.
+# A second settings file, for a revision or a bad input, can override these.
+set read_port_side east
 if {[info exists ::env(CHECK_SETTINGS)]} { source $::env(CHECK_SETTINGS) }
 
 read_lef $::env(TECH_LEF)
@@ -17,6 +18,11 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 proc result {name ok text} {
     puts [format "check_floorplan %-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
     if {!$ok} { incr ::failed }
+}
+set skipped 0
+proc skip {name text} {
+    puts [format "check_floorplan %-4s %-22s %s" SKIP $name $text]
+    incr ::skipped
 }
 
 # OUTLINE
@@ -144,6 +150,7 @@ result halos [expr {$intruders == 0}] "$intruders cells within $macro_halo um of
 
 # PINS
 # West: clocks, resets, estimate and register ports; east: read port in the northern half; south: test ports; north: none.
+# The I/O revision's settings move the read port to the north edge, into the gap kept for it.
 source flow/pin_side.tcl
 set wrong {}
 foreach bterm [$block getBTerms] {
@@ -151,7 +158,7 @@ foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     switch -glob $name {
         clk_* - rst_* - est_* - cfg_* { set side west }
-        rd_* { set side east }
+        rd_* { set side $read_port_side }
         scan_* - test_* { set side south }
         default { set side unplanned }
     }
@@ -167,12 +174,23 @@ result pins [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $
 
 set gap_from [expr {[$core xMax] - round($eco_gap * $dbu)}]
 set in_gap 0
+set read_pins 0
+set read_in_gap 0
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set read [expr {$read_port_side eq "north" && [string match rd_* [$bterm getName]]}]
+    incr read_pins $read
     set box [$bterm getBBox]
-    if {[$box yMax] >= [$die yMax] - round($core_margin * $dbu) && [$box xMax] > $gap_from} { incr in_gap }
+    if {[$box yMax] >= [$die yMax] - round($core_margin * $dbu) && [$box xMax] > $gap_from} {
+        if {$read} { incr read_in_gap } else { incr in_gap }
+    }
 }
-result eco_gap [expr {$in_gap == 0}] "$in_gap pins in the last $eco_gap um of the north edge"
+if {$read_port_side eq "north"} {
+    result eco_gap [expr {$in_gap == 0 && $read_pins > 0 && $read_in_gap == $read_pins}] \
+        "$read_in_gap of $read_pins read port pins and $in_gap other pins in the last $eco_gap um of the north edge"
+} else {
+    result eco_gap [expr {$in_gap == 0}] "$in_gap pins in the last $eco_gap um of the north edge"
+}
 
 # LAYERS
 # Via stacks of the grid leave short fill patches on met2 and met3, which are part of the vias.
@@ -191,11 +209,16 @@ result supply_layers [expr {![llength $supply_wrong]}] [expr {[llength $supply_w
 lassign [split $signal_layers -] lowest highest
 set top_level [[[ord::get_db_tech] findLayer $highest] getRoutingLevel]
 set high 0
+set routed_nets 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] { if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high; break } }
+    incr routed_nets
+    $shapes begin $wire
+    while {[$shapes next $shape]} { if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high; break } }
 }
 result signal_layers [expr {$high == 0}] "$high signal nets above $highest"
 
@@ -203,6 +226,24 @@ result signal_layers [expr {$high == 0}] "$high signal nets above $highest"
 result scan_flops [expr {![llength $plain_flops]}] "[expr {$flops - [llength $plain_flops]}] of the logic's $flops flip-flops are scan flip-flops"
 
 # SPARE CELLS
+# A changed layout names the spares it used in USED_SPARES, one a line. They still count toward their clusters, but are
+# held to the spare list's cell, place and orientation instead of their ties.
+set used_spares [dict create]
+set used_error ""
+if {[info exists ::env(USED_SPARES)]} {
+    if {[catch {open $::env(USED_SPARES)} handle]} {
+        set used_error "$::env(USED_SPARES) can't be read"
+    } else {
+        foreach line [split [read $handle] \n] {
+            set name [string trim $line]
+            if {$name eq ""} continue
+            if {[dict exists $used_spares $name]} { set used_error "$name listed twice" }
+            dict set used_spares $name {}
+        }
+        close $handle
+    }
+}
+
 # Clusters are read from the names, spare_CLUSTER_KIND_N and spare_CLUSTER_tie.
 set clusters [dict create]
 foreach inst [$block getInsts] {
@@ -267,7 +308,13 @@ foreach inst [$block getInsts] {
     foreach centre $centres { set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}] }
     if {$nearest > $reach} { set reach $nearest; set farthest [$inst getName] }
 }
-result spare_reach [expr {[llength $centres] && $reach <= $spare_reach * $dbu}] [format "%.0f um from %s, limit %.0f um" [um $reach] $farthest $spare_reach]
+set reach_text [format "%.0f um from %s, limit %.0f um" [um $reach] $farthest $spare_reach]
+# The limit is a placement figure. Repair after the tree moves a few cells, so a routed layout's reach is shown unjudged.
+if {$routed_nets} {
+    skip spare_reach "$reach_text at placement; not judged on a routed layout, where repair after the tree has moved cells"
+} else {
+    result spare_reach [expr {[llength $centres] && $reach <= $spare_reach * $dbu}] $reach_text
+}
 
 # Fixed, clear of halos and keep-outs, every input on its own cluster's tie cell and every output open.
 set loose {}
@@ -279,19 +326,23 @@ set keep_outs [lmap blockage [$block getBlockages] { set box [$blockage getBBox]
 foreach box $macros {
     lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+set connected [dict create]
 dict for {cluster insts} $clusters {
     foreach inst $insts {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend loose "$name [$inst getPlacementStatus]" }
-        set box [$inst getBBox]
-        foreach keep_out $keep_outs {
-            lassign $keep_out xmin ymin xmax ymax
-            if {[$box xMax] > $xmin && [$box xMin] < $xmax && [$box yMax] > $ymin && [$box yMin] < $ymax} {
-                lappend kept_out $name
-                break
+        set pins {}
+        if {![dict exists $used_spares $name]} {
+            if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend loose "$name [$inst getPlacementStatus]" }
+            set box [$inst getBBox]
+            foreach keep_out $keep_outs {
+                lassign $keep_out xmin ymin xmax ymax
+                if {[$box xMax] > $xmin && [$box xMin] < $xmax && [$box yMax] > $ymin && [$box yMin] < $ymax} {
+                    lappend kept_out $name
+                    break
+                }
             }
+            if {[regexp {__sdfrtp_} [[$inst getMaster] getName]]} { incr flops_outside }
         }
-        if {[regexp {__sdfrtp_} [[$inst getMaster] getName]]} { incr flops_outside }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -303,18 +354,56 @@ dict for {cluster insts} $clusters {
                         if {[$other isOutputSignal] && [[$other getInst] getName] eq "spare_${cluster}_tie"} { set tied 1 }
                     }
                 }
-                if {!$tied} { lappend untied "$name/[$mterm getName]" }
+                if {!$tied} { lappend pins untied "$name/[$mterm getName]" }
             } elseif {[[$inst getMaster] getName] ne $spare_tie && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                lappend driving "$name/[$mterm getName]"
+                lappend pins driving "$name/[$mterm getName]"
             }
         }
+        if {[llength $pins]} { dict set connected $name $pins }
+        if {[dict exists $used_spares $name]} continue
+        foreach {kind pin} $pins { lappend $kind $pin }
     }
 }
 result spare_fixed [expr {![llength $loose]}] [expr {[llength $loose] ? [join [lrange $loose 0 4] "; "] : "every spare fixed"}]
 result spare_keep_outs [expr {![llength $kept_out]}] "[llength $kept_out] spares in a keep-out or macro halo [lrange $kept_out 0 4]"
 result spare_inputs [expr {![llength $untied]}] [expr {[llength $untied] ? "[llength $untied] inputs not on their cluster's tie cell, such as [lrange $untied 0 4]" : "every input on its cluster's tie cell"}]
 result spare_outputs [expr {![llength $driving]}] [expr {[llength $driving] ? "[llength $driving] outputs drive a net, such as [lrange $driving 0 4]" : "every output open"}]
+
+# USED SPARES
+# Each used spare keeps its cell, place and orientation of the spare list and is connected; no other spare is.
+if {[info exists ::env(USED_SPARES)]} {
+    set wrong {}
+    if {$used_error ne ""} { lappend wrong $used_error }
+    set listed [dict create]
+    if {![info exists ::env(SPARE_LIST)] || [catch {open $::env(SPARE_LIST)} handle]} {
+        lappend wrong "no spare list (SPARE_LIST)"
+    } else {
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            lassign [split $line ,] name cell x y orient
+            dict set listed $name [list $cell $x $y $orient]
+        }
+        close $handle
+    }
+    foreach name [dict keys $used_spares] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match $spare_pattern $name]} { lappend wrong "$name is not a spare of the layout"; continue }
+        lassign [$inst getLocation] x y
+        set now [list [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]]
+        if {![dict exists $listed $name]} {
+            lappend wrong "$name is not in the spare list"
+        } elseif {$now ne [dict get $listed $name]} {
+            lappend wrong "$name is [join $now], listed [join [dict get $listed $name]]"
+        }
+        if {![dict exists $connected $name]} { lappend wrong "$name is listed but still on its tie" }
+    }
+    dict for {name pins} $connected {
+        if {![dict exists $used_spares $name]} { lappend wrong "$name is used but not listed ([lindex $pins 1])" }
+    }
+    result spare_used [expr {![llength $wrong] && [dict size $used_spares]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : \
+        "[dict size $used_spares] used spares on their listed cells, places and orientations; no other spare connected"}]
+}
 puts "check_floorplan: $flops_outside spare flip-flops stand outside the scan chains, with every pin tied"
 
-puts "check_floorplan: $failed failed"
+puts "check_floorplan: $failed failed[expr {$skipped ? ", $skipped not judged" : ""}]"
 exit [expr {$failed ? 1 : 0}]

@@ -10,7 +10,7 @@ module smg_clock_activity_tb;
 
   // RULES
 
-  localparam int Rules = 8;
+  localparam int Rules = 9;
   localparam int RuleGates = 0;
   localparam int RuleScan = 1;
   localparam int RulePortEdges = 2;
@@ -19,11 +19,12 @@ module smg_clock_activity_tb;
   localparam int RuleBankPorts = 5;
   localparam int RuleQuietStart = 6;
   localparam int RuleLaneResults = 7;
+  localparam int RuleUngated = 8;
   localparam int ReportLimit = 8;     // lines printed for each rule
 
   string stage_name [5] = '{"select", "operand", "partial product", "product", "accumulator"};
   string rule_name [Rules] = '{"gates", "scan", "port edges", "port select", "lane stages", "bank ports", "quiet start",
-                               "lane results"};
+                               "lane results", "ungated"};
   int    violations [Rules];
   int    checked [Rules];
 
@@ -113,6 +114,20 @@ module smg_clock_activity_tb;
   for (genvar p = 0; p < Ports; p++) begin : g_port_watch
     always @(posedge port_clock[p])
       port_rises[p]++;
+  end
+
+  // A change's register on an ungated leaf must see every edge of clk_core,
+  // in reset and in scan as well. Moved onto a gate's clock it would miss
+  // the cycles that the gate stops.
+  localparam int UngatedSlots = Ungated > 0 ? Ungated : 1;
+  int   ungated_rises [UngatedSlots];
+  int   ungated_seen [UngatedSlots];
+  int   ungated_edges [UngatedSlots];
+  logic ungated_high [UngatedSlots];
+
+  for (genvar u = 0; u < Ungated; u++) begin : g_ungated_watch
+    always @(posedge ungated_clock[u])
+      ungated_rises[u]++;
   end
 
   // SAMPLES
@@ -212,6 +227,8 @@ module smg_clock_activity_tb;
       gate_high[g] = gate_clock[g];
     for (int p = 0; p < Ports; p++)
       port_high[p] = port_clock[p];
+    for (int u = 0; u < Ungated; u++)
+      ungated_high[u] = ungated_clock[u];
   endfunction
 
   // An edge is seen when the clock rose exactly once, was high after the
@@ -296,6 +313,17 @@ module smg_clock_activity_tb;
       end
       if (counting && gate_original[g] && edge_seen === 1'b1)
         class_edges[gate_class[g]]++;
+    end
+
+    // Ungated registers
+    for (int u = 0; u < Ungated; u++) begin
+      edge_seen = observed(ungated_high[u], ungated_clock[u], ungated_rises[u] - ungated_seen[u]);
+      ungated_seen[u] = ungated_rises[u];
+      checked[RuleUngated]++;
+      if (edge_seen === 1'b1)
+        ungated_edges[u]++;
+      else
+        fail(RuleUngated, $sformatf("%s has %s at %s, where its clock must never stop", ungated_name[u], edge_text(edge_seen), at));
     end
 
     // SRAM ports
@@ -474,7 +502,11 @@ module smg_clock_activity_tb;
     $display("activity: %s %10s %10s", padded("SRAM port", 24), "accesses", "edges");
     for (int p = 0; p < Ports; p++)
       $display("activity: %s %10d %10d", padded(port_name[p], 24), port_accesses[p], port_edges[p]);
+    for (int u = 0; u < Ungated; u++)
+      $display("activity: ungated %s, %0d edges of %0d", ungated_name[u], ungated_edges[u], edge_index);
     for (int i = 0; i < Rules; i++) begin
+      if (i == RuleUngated && Ungated == 0)
+        continue;
       $display("activity: rule %s %10d checks, %0d violations", padded(rule_name[i], 12), checked[i], violations[i]);
       total += violations[i];
     end
@@ -486,6 +518,10 @@ module smg_clock_activity_tb;
     end
     if (issued_samples == 0) begin
       $display("FAIL run: no sample was issued");
+      total++;
+    end
+    if (Ungated > 0 && checked[RuleUngated] == 0) begin
+      $display("FAIL run: no edge of the ungated registers was judged");
       total++;
     end
     if (scan_edges > 0 && scan_checked != scan_edges + scan_reset_edges) begin

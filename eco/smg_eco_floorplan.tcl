@@ -1,0 +1,1 @@
+set read_port_side north
