@@ -6,9 +6,9 @@ and who worked concrete cases through it. A second reading of the plan against
 the requirements added the cases in the second table. Release 1.1 changed the
 clocking for power, and its plan had the same review (third table). A reading
 of release 1.0's repository added the fourth, the survivors of sign-off's
-mutant check in release 1.1's power logic the fifth, and the plan's spare
-cells of release 1.3 the last. Each row gives the
-failing case, its severity, the fix that the plan or the specification took,
+mutant check in release 1.1's power logic the fifth, the plan's spare
+cells of release 1.3 the sixth, and release 1.4's metal-only change the last.
+Each row gives the failing case, its severity, the fix that the plan or the specification took,
 and the test or run that covers it. Testbench runs are named by their +test
 argument.
 
@@ -550,3 +550,215 @@ revisions, and readnorth only with gates. No case moves the domain's skew
      - The plan names substitutes (a21oi_2 with a low tie, and2_2 with inv_2)
        and the re-tying of freed inputs.
      - review only
+
+
+Metal-only change review
+------------------------
+
+The plan's section Metal-only change, the RTL patch and the change's script
+were reviewed by a reviewer who had no part in them, with the requirements,
+the change request and both changed layouts as built. We ran the clock
+report on both changed layouts and on 1.3's I/O revision, timed both changed
+databases in func and shift modes on their extracted routes at the slow and
+fast corners (and the 1.3 databases for comparison), timed the clock pins at
+the typical corner, and ran the antenna check. We evaluated the changed
+netlist's bit 4 read value and STATUS decode at every address, compared each
+changed layout with its 1.3 layout section by section, and counted the routing
+tracks along the new wires. The simulator ran the patched testbench's
+core_reset and test_mode_reset runs on the patched RTL, and a short run of the
+read port alone. We read the change's logs, the floorplan check, the scan
+shift runs and the sign-off reports of run 021, but did not repeat them.
+Nothing was rebuilt, and we ran no sign-off, DRC, LVS, power, equivalence or
+gate-level simulation of our own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 36 8 26 16
+
+   * - #
+     - case
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - flag timing
+     - The flag's path to rdata_hold[4] takes 5.90 ns at the slow corner and
+       has 5.44 ns of slack with OCV and the 0.37 ns uncertainty, on both
+       revisions. At the fast corner the flag's D keeps 0.289 ns of hold slack
+       on its own loop, 0.378 ns from read_pin and release_pin and 0.441 ns
+       from rd_set_ready, and rdata_hold[4] keeps 1.70 ns through the new OR
+       input.
+     - note
+     - None needed. No path of the change is below the 0.15 ns margin.
+     - the reviewer's timing runs; sign-off's slack check (run 021)
+   * - 2
+     - STATUS decode
+     - The plan gives 3.08 ns as the STATUS decode's slack against its 10 ns
+       crossing bound. The decode's own path, through the new and2_2, has
+       4.88 ns. The 3.08 ns path is bit 4's code read (addr_hold[0] to the
+       nand4_1 that drives the old read value, then the new or2_2). It had
+       4.56 ns in 1.3, and the or2_2 now takes 1.15 ns at that gate's 0.81 ns
+       slew. It is now the worst setup path in shift mode, where 1.3's worst
+       had 4.00 ns.
+     - minor
+     - Taken: the plan names both paths and the slack that the code read lost.
+     - the reviewer's timing runs, both revisions
+   * - 3
+     - read value
+     - In the changed netlist the decode net is high for address 0x12 alone (1
+       of 64), the new bit 4 read value follows the RTL at all 64 addresses
+       (the reserved ones read 0), and rdata_hold[4] loads the read value on a
+       read and holds otherwise, so it changes only on a read. The script
+       itself only checks that the read terms share one net.
+     - note
+     - None needed for this netlist. The plan says that the decode's function
+       rests on the equivalence check.
+     - the reviewer's evaluation of the netlist's cones; sign-off's
+       equivalence check (run 021)
+   * - 4
+     - equivalence target
+     - The project's own equivalence of the changed base against the change's
+       RTL stopped twice without a verdict, after 1,680 s and 720 s of its
+       3,600 s budget, and has not run on the changed I/O revision. Sign-off's
+       equivalence check passes on both (8,781 of 8,781 next states).
+     - minor
+     - Taken: the target was removed. The change's function rests on
+       sign-off's equivalence check with the change's synthesized RTL.
+     - sign-off's equivalence check (runs 021 and 022)
+   * - 5
+     - setting edge
+     - A read or release sampled at edge T with no set held sets the flag at
+       edge T+1, because the pin register holds the command only after T. A run
+       of the patched read port alone shows it (sampled at edge 4, flag high
+       from edge 5). A STATUS read carried out at T+1 thus returns 0, where the
+       specification's wording (set at the edge that samples rd_en) asks for 1.
+       A read or release at the edge at which rd_set_ready rises does not set
+       the flag, as asked.
+     - minor
+     - Taken the other way: the RTL patch and the script now set the flag from
+       rd_en, rd_release and rd_set_ready's next value, taken at the D pins of
+       the pin registers and of rd_set_ready, so it sets at the sampling edge
+       as the specification says.
+     - sign-off's equivalence and rtl checks on the revised RTL (run 022). The
+       testbench accepts any value the flag took while a STATUS request was
+       open, so it still can't see a shift of one edge.
+   * - 6
+     - clock leaf
+     - At the typical corner the slew at clock_leaf_196's sinks goes from 69.3
+       to 78.1 ps (80.7 ps with the maximum extraction rules), against 150 ps.
+       At the slow corner it goes from 0.111 to 0.124 ns and the sinks arrive
+       16 ps later. The clock report gives clk_core 3.346 ns of insertion in
+       all four layouts, and skew from 0.506 to 0.503 ns on the base and from
+       0.503 to 0.500 ns on the I/O revision.
+     - note
+     - None needed. This closes row 6 of the spare cell review for this
+       change.
+     - the clock report and a typical-corner run, both the reviewer's;
+       sign-off's clock slew check (run 021)
+   * - 7
+     - clock figures
+     - The plan quotes only the leaf's slow-corner slew, not the typical figure
+       that sign-off's rule asks for, and sets the I/O revision's 0.500 ns
+       against the base's 1.3 skew of 0.506 ns instead of its own 0.503 ns.
+       Neither changed revision's build holds a clock report yet.
+     - minor
+     - Taken: the plan gives 78 ps at the typical corner and each revision's
+       own 1.3 skew.
+     - the change's clock report (make fix-clock-report, in make signoff)
+   * - 8
+     - core reset
+     - The flag's reset is read_pin's, after the test-mode select. Recovery and
+       removal have 6.01 and 1.70 ns in func and 21.78 and 1.70 ns in shift,
+       within 3 ps on the I/O revision. A read in the first cycle after a core
+       reset sets the flag, and one at the edge that releases the synchronizer
+       does not. The patched core_reset run (which now holds the flag's steps,
+       a reset with a set held among them) and test_mode_reset pass.
+     - note
+     - None needed.
+     - core_reset and test_mode_reset on the patched RTL; the reviewer's timing
+       runs in both modes
+   * - 9
+     - scan chain
+     - Chain 6 runs raw_word[4], the flag, raw_word[5] and holds 1,236 flops.
+       Chains 0 to 5 keep 1,235 and chain 7 keeps 119, in both revisions. In
+       shift mode at the fast corner the flag's scan input has 0.329 ns of hold
+       slack and raw_word[5]'s 0.246 ns (0.273 ns in 1.3).
+     - note
+     - None needed.
+     - the scan shift runs of both changed netlists and their bad input with
+       the flag out of the chain; the reviewer's shift-mode runs
+   * - 10
+     - scan wording
+     - The section Spare cells said that the change would state that its new
+       registers are outside the chains and have no scan coverage. The flag is
+       in chain 6.
+     - minor
+     - The section now says that a spare flip-flop that becomes a register
+       joins the nearest chain.
+     - review only
+   * - 11
+     - long wires
+     - The seven hops are 427 to 726 um long and 4,304 um in all, against
+       3,573 um between the two clusters. They run down met4 east of the north
+       row and of bank 3, west along the south band below the bank row, then
+       up to spread14 (636 um) and back down to the bridge (317 um), which adds
+       about 300 um. Only the first hop crosses the band between the macro
+       rows, east of both rows. Along each long segment at most 59% of the
+       routing cell's tracks are taken, against 89% on met3 in the lanes' band.
+     - note
+     - None needed. The detour is well inside the path's 5.44 ns of slack.
+     - the reviewer's track count on both changed layouts
+   * - 12
+     - congestion report
+     - The change's congestion report holds the base's four old markers,
+       because the incremental global route stored none of its own. Two nets
+       with detailed wires had no global route, so the check on global routes
+       timed them without wire load. The run shows nothing of the change's
+       congestion.
+     - minor
+     - The script judges congestion on the new nets' detailed routes (a track
+       count as in row 11) or leaves the report out.
+     - open
+   * - 13
+     - antennas and layers
+     - The router ended with 0 violations and the antenna check gives 0 on
+       both changed layouts. The global route had found 6 antenna violations
+       and mended them with 8 jumpers on 6 nets, which the plan does not say.
+       Cells, pins and power wires equal 1.3's, no signal wire is on met5, and
+       exactly the 32 listed nets differ.
+     - minor
+     - Taken: the plan says that the global router mended the long nets'
+       antenna violations with jumpers (4 violations and 6 jumpers after the
+       change of row 5).
+     - the reviewer's antenna check and layout comparison; sign-off's antenna,
+       DRC and LVS checks (runs 021 and 022)
+   * - 14
+     - spare reach
+     - readeast now has no inv_2, nand2_2, o21ai_2 or buf_4, and the bridge no
+       and2_2 or or2_2. The read port's next gates of those kinds come from
+       readnorth, 222 to 488 um (median 370 um) from its 102 registers, partly
+       beyond the 400 um reach. Six further clusters lose their only buf_4,
+       sequencer1 and builder0 among them. A mux2_2 (set_n ? flag : 1) could
+       have replaced the second inv_2 and the nand2_2.
+     - minor
+     - Not changed, since the change meets its timing. The plan and the
+       README's Known limits list what is left in readeast, the bridge and the
+       six clusters.
+     - open
+   * - 15
+     - script queries
+     - The script accepts the decode when at least eight read terms give one
+       net, where the plan says all nine, and nothing checks what the net
+       decodes (row 3).
+     - minor
+     - Taken in part: the script still takes the net when every term gives it
+       and at least eight terms exist, and now also fails unless the net's
+       cone reads exactly the six held address bits. Its function rests on
+       the equivalence check.
+     - the script's own query (runs 021 and 022)
+
+Rows 1, 6, 8, 9 and 11 give the figures of the reviewed layouts, before the
+change of row 5. That change moved three taps at the read port and left the
+cells, the repeaters and the clock leaf as they were; the plan gives the
+figures of the final layouts (run 022).

@@ -909,12 +909,14 @@ to copies.
 
 Logic. In RTL terms the read port gains the register
 
-- ``unheld_access <= unheld_access | ((read_pin | release_pin) & ~rd_set_ready)``,
-  reset by the core reset,
+- ``unheld_access <= unheld_access | ((rd_en | rd_release) & ~ready_next)``,
+  reset by the core reset, where ready_next is rd_set_ready's next value,
 
 and smg_regs returns it in bit 4 of the STATUS read value. A read or release
-sampled at the edge at which rd_set_ready rises sees rd_set_ready high in the
-next cycle, acts on the set, and does not set the flag. In gates:
+acts on a set only if rd_set_ready is high after the edge that samples it, so
+the flag sets at that same edge exactly when the access finds no set. One
+sampled at the edge at which rd_set_ready rises acts on the set and does not
+set the flag. In gates:
 
 .. list-table::
    :header-rows: 1
@@ -924,10 +926,10 @@ next cycle, acts on the set, and does not set the flag. In gates:
      - function
    * - inv_2
      - readeast
-     - ready_n = ~rd_set_ready
+     - ready_next_n = ~ready_next
    * - o21ai_2
      - readeast
-     - set_n = ~((read_pin | release_pin) & ready_n)
+     - set_n = ~((rd_en | rd_release) & ready_next_n)
    * - inv_2
      - readeast
      - flag_n = ~flag
@@ -948,16 +950,19 @@ next cycle, acts on the set, and does not set the flag. In gates:
      - bit 4's read value | status
 
 That is 14 of the 560 spares. The script finds every tapped net by query of
-the names that synthesis kept. The sampled read and release and the set flag
-are the outputs of the registers u_read_port.read_pin, release_pin and
-rd_set_ready. Bit 4's read value is the input of u_regs.rdata_hold[4]'s
+the names that synthesis kept. The read and release as sampled, and
+ready_next, are the D inputs of the registers u_read_port.read_pin,
+release_pin and rd_set_ready, after the input buffers and hold delay cells
+that the flow gave the two pins. Bit 4's read value is the input of u_regs.rdata_hold[4]'s
 next-state gate (an a22o that selects between the held value and the read
 value) that has no other load, and the script checks that its cone reads
 u_regs.pending_count[4] and u_regs.g_code[0].code[4]. The STATUS decode
 (address 0x12) is one net in 1.3: the input paired, in the same AND term of
 the read multiplexer, with every STATUS field register that an AND-OR gate
-reads (commit_rejected and the two counters' bits). The script takes it only
-if all nine such terms give the same net. The decode is not gated by the read
+reads (commit_rejected and the two counters' bits). There are nine such
+terms in 1.3. The script takes the net only if every such term gives it, at
+least eight do, and its cone reads the six held address bits and nothing
+else. The decode is not gated by the read
 strobe, because the a22o already selects the read value only on a read, so
 rdata_hold[4] changes only on a read, as before.
 
@@ -966,8 +971,11 @@ its next-state logic is local and the one long wire starts at a register with
 the whole cycle to reach the register port. The read port is at the northeast
 corner and rdata_hold[4] in the west block, about 3.4 mm apart. The wire runs
 down the channel east of the response banks and along the south band, below
-the bank row, and so stays out of the congested band between the macro rows
-where the lanes sit. The script chains the free buf_4 spares, each the one
+the bank row. It crosses the band between the macro rows only in its first
+hop, east of both rows, and so stays out of the lanes' congestion: the
+design review measured at most 59% of the tracks used along its route,
+against 89% in the lanes' band. The chain is 4,304 um long, about 300 um more
+than the clusters' own distances, mostly for the detour to spread14. The script chains the free buf_4 spares, each the one
 within 700 um that lies nearest the register port, after a first buffer in the
 flag's own cluster so that the flag drives only its neighbours. Run 021 gives
 these routed lengths and slews at the slow corner:
@@ -985,50 +993,57 @@ these routed lengths and slews at the slow corner:
      - 0.203
    * - unheld_access_0
      - readeast buf_4
-     - 560
-     - 0.278
+     - 552
+     - 0.272
    * - unheld_access_1
      - spread08 buf_4
      - 629
      - 0.467
    * - unheld_access_2
      - spread04 buf_4
-     - 696
-     - 0.403
+     - 690
+     - 0.392
    * - unheld_access_3
      - sequencer1 buf_4
-     - 706
+     - 700
      - 0.493
    * - unheld_access_4
      - builder0 buf_4
      - 427
-     - 0.328
+     - 0.331
    * - unheld_access_5
      - spread13 buf_4
-     - 726
-     - 0.405
+     - 719
+     - 0.443
    * - unheld_access_6
      - spread14 buf_4
      - 562
-     - 0.339
+     - 0.343
    * - u_regs.read_value_4
      - bridge or2_2
-     - 104
-     - 0.195
+     - 103
+     - 0.194
 
 Every slew is below a third of the 1.5 ns limit and no pin is over its
 capacitance limit. The path from the flag to rdata_hold[4] takes 5.9 ns at
-the slow corner (the seven buffers about 0.5 ns each) and has 5.44 ns of slack
-with OCV and the 0.37 ns uncertainty. The STATUS decode's path from the held
-address keeps its crossing bound of 10 ns, with 3.08 ns of slack.
+the slow corner (the seven buffers about 0.5 ns each) and has 5.43 ns of slack
+with OCV and the 0.37 ns uncertainty. The flag's D is reached from rd_en and
+rd_release within their port budgets, with 3.82 ns of slack on the base and
+3.19 ns on the I/O revision, whose budgets are larger. The paths from the held
+address into rdata_hold[4] keep their crossing bound of 10 ns. The worst of
+them, 3.12 ns of slack, is bit 4's pending-code read, which now passes the new
+or2_2 104 um away (4.56 ns in 1.3). The STATUS decode's own path has 4.88 ns
+(run 021, design review).
 
 Clock leaf. By the hookup rule (section Spare cells) the flag is ungated, so
 it takes an ungated leaf buffer: the nearest clk_core leaf below its fanout
 limit of 14 that already drives read port registers. That is clock_leaf_196,
 a clkbuf_4 11 um from the flag with 7 sinks, now 8. Its slew at the slow
-corner is 0.124 ns. The own clock report gives clk_core 3.346 ns insertion
-and 0.503 ns skew on the changed base (0.500 ns on the changed I/O revision),
-against 3.346 and 0.506 ns in 1.3, within 3.5 and 0.6 ns.
+corner is 0.124 ns, and at the typical corner it rises from 69.3 to 78.1 ps,
+against sign-off's 150 ps. The own clock report gives clk_core 3.346 ns
+insertion and 0.503 ns skew on the changed base, against 0.506 ns in 1.3, and
+0.500 ns on the changed I/O revision, against its own 0.503 ns, within 3.5 and
+0.6 ns. Sign-off's skew over registers is 0.480 and 0.477 ns.
 
 Reset. RESET_B joins the net that resets read_pin, a branch of the core
 reset's buffer tree after the test-mode select, so the flag clears with every
@@ -1038,13 +1053,22 @@ removal are timed by sign-off on that net in both modes.
 Hold. At the fast corner, on the extracted routes of run 021, the flag's D
 has 0.289 ns of hold slack, rdata_hold[4] 0.295 ns and the two scan inputs
 0.246 and 0.329 ns, all above the flow's 0.15 ns margin, so no hold buffer is
-needed. The leaf's other seven sinks keep at least 1.28 ns at D and 0.25 ns at
+needed. The flag's D taps the pin registers' D nets after their hold delay
+cells, so the port paths to it are no shorter than those to read_pin. The leaf's other seven sinks keep at least 1.28 ns at D and 0.25 ns at
 their scan inputs.
 
 Scan. The flag joins the chain of the nearest read port scan flop that
 follows another one: it takes raw_word[5]'s scan input (raw_word[4]'s output)
 and gives raw_word[5] its own output. Chain 6 grows from 1,235 to 1,236 flops,
 and every register stays in a chain.
+
+What is left. readeast keeps one sdfrtp_1, inv_4, buf_2, nor2_2, and2_2,
+or2_2, a21oi_2, mux2_2 and the exclusive-OR cells, the bridge every kind but
+and2_2 and or2_2, and readnorth and the registers cluster all of theirs.
+spread08, spread04, sequencer1, builder0, spread13 and spread14 have no buf_4
+left, so a second change across the die takes their buf_2 or another route.
+A mux2_2 could have stood in for the flag's inverter and nand2_2, which would
+have kept one more inverter at the read port.
 
 I/O revision. The same script runs on smg_eco's final database. Its cells
 are the base's, so it picks the same spares, leaf, chain position and
@@ -1055,8 +1079,9 @@ the tapped nets, the clock leaf, the reset and scan enable branches, the chain
 net, and the ties that the used spares leave) and are routed again, globally
 and then in detail, with every cell locked. Timing, slew and capacitance are
 judged on the global routes first, and the script stops on a violation. An
-antenna violation would be mended by routing alone, because a diode would be a
-new cell. The script stops on any router or antenna violation and on any cell
+antenna violation is mended by routing alone, because a diode would be a new
+cell: the global router found 4 on the long nets and put 6 layer jumpers in,
+and the detailed routes have none. The script stops on any router or antenna violation and on any cell
 that differs from the base in master, place or orientation.
 
 Checks. Sign-off's [frozen] comparison keeps the base layers, the pins and

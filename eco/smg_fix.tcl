@@ -135,13 +135,14 @@ proc new_net {name} {
 }
 
 # TAPPED NETS
-# The read port's sampled read and release, and the published-set flag, by their registers' names.
+# The read port's read and release as their pin registers sample them, and the published-set flag's next state, at
+# the D pins of the registers that the netlist names after the RTL.
 set read_pin [register_named u_read_port.read_pin]
 set release_pin [register_named u_read_port.release_pin]
 set ready_reg [register_named u_read_port.rd_set_ready]
-set read_net [pin_net $read_pin Q]
-set release_net [pin_net $release_pin Q]
-set ready_net [pin_net $ready_reg Q]
+set read_net [pin_net $read_pin D]
+set release_net [pin_net $release_pin D]
+set ready_net [pin_net $ready_reg D]
 
 # STATUS read value, bit 4: the input of the held read data's next-state gate that nothing else reads. The other inputs
 # are the register's own output and the read strobes, which every bit of the held read data shares.
@@ -199,10 +200,18 @@ if {[llength $decode_names] != 1 || [llength $decode_nets] < 8} {
     fail "STATUS decode not found: [llength $decode_nets] terms give [join $decode_names {, }]"
 }
 set decode_net [$block findNet [lindex $decode_names 0]]
+set decode_cone [cone_registers $decode_net 8]
+set address_registers [lmap bit {0 1 2 3 4 5} {
+    lsearch -inline -glob $decode_cone [string map [list BIT $bit] {u_cfg_bridge.addr_hold\[BIT\]$*}]
+}]
+if {[llength $decode_cone] != 6 || "" in $address_registers} {
+    fail "[$decode_net getName] reads [join $decode_cone {, }], not the six held address bits"
+}
 puts "fix: STATUS decode [$decode_net getName] found in [llength $decode_nets] read terms; read value bit 4 [$value_net getName]"
 
 # FLAG
-# Next state: set | flag, where set = (read | release) & ~ready. The o21ai gives ~set and the nand2 ORs it with the flag.
+# Next state: set | flag, where set = (read | release) & ~ready_next, so that the flag sets at the edge that samples
+# an access that finds no set held. The o21ai gives ~set and the nand2 ORs it with the flag.
 set read_side [nearest_cluster [centre $read_pin] sdfrtp_1]
 set flag [take_spare $read_side sdfrtp_1]
 set ready_inverter [take_spare $read_side inv_2]
@@ -211,7 +220,7 @@ set flag_inverter [take_spare $read_side inv_2]
 set next_gate [take_spare $read_side nand2_2]
 
 set flag_net [new_net u_read_port.unheld_access]
-set ready_n_net [new_net unheld_access_ready_n]
+set ready_n_net [new_net unheld_access_ready_next_n]
 set set_n_net [new_net unheld_access_set_n]
 set flag_n_net [new_net unheld_access_n]
 set next_net [new_net unheld_access_next]

@@ -204,6 +204,16 @@ Runs
      - 4 (4 global routing cells)
      - 0
      - 493,661
+   * - 021
+     - 1466c88
+     - metal-only change on both revisions, routed, whole sign-off (design
+       check failed on 13 bench runs, no record)
+     - +0.327
+     - 0
+     - +0.101
+     - 0 on the 32 rerouted nets
+     - 0
+     - 493,661
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
@@ -215,4 +225,5 @@ revision), 010 (release 1.0), 011 (release 1.0's power by class), 012 (the
 clock tree trials of release 1.1), 013 (clock-pin slew), 014 (release 1.1
 base), 015 (its I/O revision), 016 (release 1.1), 017 (release 1.2, the
 clock activity test), 018 (the activity test against changes of our own),
-019 (spare cells and the clock tree sizing) and 020 (release 1.3).
+019 (spare cells and the clock tree sizing), 020 (release 1.3), 021 (the
+metal-only change's trials) and 022 (release 1.4).

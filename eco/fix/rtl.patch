@@ -34,18 +34,28 @@
    output logic [1:0]  lag0_en,
    output logic [1:0]  lag0_we,
    output logic [8:0]  lag0_addr0,
-@@ -134,6 +135,18 @@
+@@ -43,6 +44,7 @@
+   logic [1:0][4:0] pair_count;
+   logic            release_set;
+   logic            publish;
++  logic            ready_next;
+   logic [1:0]      block;
+   logic [3:0]      row;
+   logic [3:0]      col;
+@@ -134,6 +136,20 @@
  
    assign set_held = rd_set_ready;
  
 +  // UNHELD ACCESS
-+  // Sticky until the next core reset: a read or release sampled while no set
-+  // is held. One sampled at the edge at which rd_set_ready rises acts on the
-+  // set, so it does not count.
++  // A read or release acts only if a set is held after the edge that samples
++  // it, so the flag sets at that edge from rd_set_ready's next value, and
++  // holds until the next core reset.
++  assign ready_next = ~release_set & (publish | rd_set_ready);
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      unheld_access <= 1'b0;
-+    end else if ((read_pin | release_pin) & ~rd_set_ready) begin
++    end else if ((rd_en | rd_release) & ~ready_next) begin
 +      unheld_access <= 1'b1;
 +    end
 +  end
