@@ -1042,7 +1042,7 @@ a clkbuf_4 11 um from the flag with 7 sinks, now 8. Its slew at the slow
 corner is 0.124 ns, and at the typical corner it rises from 69.3 to 78.1 ps,
 against sign-off's 150 ps. The own clock report gives clk_core 3.346 ns
 insertion and 0.503 ns skew on the changed base, against 0.506 ns in 1.3, and
-0.500 ns on the changed I/O revision, against its own 0.503 ns, within 3.5 and
+0.501 ns on the changed I/O revision, against its own 0.503 ns, within 3.5 and
 0.6 ns. Sign-off's skew over registers is 0.480 and 0.477 ns.
 
 Reset. RESET_B joins the net that resets read_pin, a branch of the core

@@ -112,3 +112,48 @@ configurations at 1466c88, before the review, with the 13-run bench, which faile
 count and the missing record (30 checks passed in each). The worst setup and hold over every
 mode and corner are 1.3's, +0.327 and +0.101 ns: the change's paths are not
 among the worst.
+
+Testbench against faults
+------------------------
+
+The change's testbench was written from the change's text apart from the RTL
+patch. Before it joined the core_reset run, its directed run was run by hand
+on scratch copies of the patched RTL and model with one fault each, against
+the flag as it then was (set one edge after sampling). Each ended in BENCH
+FAIL, at the step given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing step
+   * - ``& ~rd_set_ready`` dropped (RTL)
+     - unheld_access 1 after reads and a release on a held set
+   * - the rd_en term dropped
+     - unheld_access 0 after reads with no set held
+   * - the rd_release term dropped
+     - unheld_access 0 after a release with no set held
+   * - no hold, the flag follows its condition
+     - unheld_access 0 after reads with no set held
+   * - reset value 1
+     - unheld_access 1 after the first reset
+   * - bit 4 tied to 0 in STATUS
+     - unheld_access 0 after reads with no set held
+   * - the condition one cycle late on rd_set_ready
+     - unheld_access 1 after a read at the edge where rd_set_ready rose
+   * - model, the held test inverted
+     - the model's own expectation after reads
+   * - model, the rise edge not counted as held
+     - the model's own expectation at the rise edge
+   * - model, not cleared by a core reset
+     - the model's own expectation after a core reset
+
+After the sequence moved into the core_reset run, the first fault again made
+8 of the 12 runs fail on STATUS bit 4 (``make fix-bench`` on an edited copy).
+On the final RTL, which sets the flag at the sampling edge, two faults were
+run the same way: with ``& ~ready_next`` dropped, 8 of 12 runs fail (STATUS
+unheld_access 1, expected 0), and with rd_set_ready in place of its next
+value, the core_reset run fails (unheld_access 1 after a read at the edge
+where rd_set_ready rose). Sign-off's random mutant draw took none of the
+change's lines.
+

@@ -214,6 +214,16 @@ Runs
      - 0 on the 32 rerouted nets
      - 0
      - 493,661
+   * - 022
+     - 2ff79b2
+     - release 1.4: both changed revisions SIGNOFF PASS with --record, then
+       the release bars and make signoff from a clean clone
+     - +0.327
+     - 0
+     - +0.101
+     - 0 on the 32 rerouted nets
+     - 0
+     - 493,661
 
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners

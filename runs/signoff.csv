@@ -28,3 +28,33 @@ smg_eco,setup_slack_ns,0.327072
 smg_eco,synth_cells,33230
 smg_eco,timed_endpoints,50961
 smg_eco,wire_length_um,2.45068e+06
+smg_eco_fix,bench_cycles_per_set,2704
+smg_eco_fix,cell_area_um2,493661
+smg_eco_fix,core_area_um2,4.80121e+06
+smg_eco_fix,die_area_um2,4.89435e+06
+smg_eco_fix,eco_cells_changed,0
+smg_eco_fix,excepted_endpoints,3360
+smg_eco_fix,exceptions,15
+smg_eco_fix,hold_slack_ns,0.100749
+smg_eco_fix,max_delays_ns,10
+smg_eco_fix,period_ns,12.207
+smg_eco_fix,power_mw,98.6399
+smg_eco_fix,setup_slack_ns,0.327073
+smg_eco_fix,synth_cells,33225
+smg_eco_fix,timed_endpoints,50968
+smg_eco_fix,wire_length_um,2.45555e+06
+smg_fix,bench_cycles_per_set,2704
+smg_fix,cell_area_um2,493661
+smg_fix,core_area_um2,4.80121e+06
+smg_fix,die_area_um2,4.89435e+06
+smg_fix,eco_cells_changed,0
+smg_fix,excepted_endpoints,3360
+smg_fix,exceptions,15
+smg_fix,hold_slack_ns,0.100749
+smg_fix,max_delays_ns,10
+smg_fix,period_ns,12.207
+smg_fix,power_mw,98.6436
+smg_fix,setup_slack_ns,0.327073
+smg_fix,synth_cells,33225
+smg_fix,timed_endpoints,50968
+smg_fix,wire_length_um,2.45508e+06

@@ -1,0 +1,130 @@
+Run 022: release 1.4, the metal-only change signed off
+======================================================
+
+Release 1.4 is release 1.3's two revisions unchanged (smg and smg_eco) and
+the same two with the metal-only change of run 021 (smg_fix and smg_eco_fix),
+which adds STATUS bit 4, unheld_access (plan, Metal-only change).
+
+.. image:: 021_metal_only_change.png
+   :width: 600
+
+Frozen base
+-----------
+
+The base flow and its scripts are 1.3's. A clean clone of eaa3924 (release
+1.3), built with ``make all eco`` at 4 threads, and this repository's build at
+8 threads gave the same DEFs byte for byte:
+
+.. code-block:: text
+
+   build/flow/final/smg.def  sha256 08476c6f66f29eb6...  (base, both builds)
+   build/eco/final/smg.def   sha256 b3cf533392b90cd9...  (I/O revision, both builds)
+
+The change's RTL, model and testbench are patches in eco/fix, applied to
+copies under build/fix/src. The base's rtl/, model/, tb/, flow/ and
+constraints/ are unchanged since 1.3.
+
+Sign-off
+--------
+
+``signoff run signoff/smg_fix.toml --record`` and the same for smg_eco_fix
+ran side by side at 2ff79b2:
+
+.. code-block:: text
+
+   SIGNOFF PASS smg_fix: 31 passed; not applicable: levels, faults, record
+   figures: ... power_mw=98.644 setup_slack_ns=0.32707 hold_slack_ns=0.10075 ... eco_cells_changed=0
+   SIGNOFF PASS smg_eco_fix: 31 passed; not applicable: levels, faults, record
+   figures: ... power_mw=98.64 setup_slack_ns=0.32707 hold_slack_ns=0.10075 ... eco_cells_changed=0
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 1 changes
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - smg (run 020)
+     - smg_fix
+     - smg_eco (run 020)
+     - smg_eco_fix
+   * - power (mW)
+     - 98.64
+     - 98.64
+     - 98.63
+     - 98.64
+   * - worst setup, hold (ns)
+     - +0.327, +0.101
+     - +0.327, +0.101
+     - +0.327, +0.101
+     - +0.327, +0.101
+   * - clk_core insertion, skew, own report (ns)
+     - 3.346, 0.506
+     - 3.346, 0.503
+     - 3.346, 0.503
+     - 3.346, 0.501
+   * - clk_core skew, sign-off (ns)
+     - 0.482
+     - 0.480
+     - 0.480
+     - 0.477
+   * - clock slew, sign-off, typical (ps)
+     - 132.6
+     - 132.6
+     - not read
+     - 132.6
+   * - static IR drop
+     - 0.39%
+     - 0.39%
+     - 0.39%
+     - 0.39%
+   * - cells added, removed, resized, moved
+     - -
+     - 0, 0, 0, 0
+     - 0 (I/O ECO)
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off)
+     - -
+     - 32
+     - -
+     - 32
+   * - flag to STATUS bit 4, setup slack (ns)
+     - -
+     - +5.43
+     - -
+     - +5.42
+
+Equivalence with the change's synthesized RTL, the rtl comparison with the
+patched RTL, the gate-level bench, DRC and LVS passed on both. Sign-off's
+mutant draw (51 mutants) took none from the change's lines. The change's
+testbench was run by hand on faulty copies of the flag's RTL and model, and
+failed on each (run 021, Testbench against faults).
+
+Project checks
+--------------
+
+``make fix-checks`` on both changed revisions:
+
+.. code-block:: text
+
+   check_floorplan PASS spare_used  14 used spares on their listed cells, places and orientations; no other spare connected
+   check_floorplan: 0 failed, 1 not judged
+   scan-shift: 8834 flip-flops, 8765 in the chains, 69 spares outside them with every pin tied and 1 used in them
+   chain 6 length 1236 compared 1301 mismatches 0 unknown 0 PASS
+   activity: ungated u_read_port.unheld_access (spare_readeast_sdfrtp_1_0), 15008 edges of 15008
+   design: XCHECK PASS (exit 0)
+
+The item not judged is the spare cells' 400 um reach, a placement figure,
+which reads 402 um on the routed layouts. The bad inputs fail as they must:
+a used spare moved (spare_used), a used spare left off the list
+(spare_used, spare_inputs, spare_outputs), the flag left out of its chain
+(chain 6 shifts as 1,235) and the flag on a gated clock (the activity test's
+ungated rule). ``make views-smg_fix`` and ``make views-smg_eco_fix`` replayed
+each package from a bare copy to the changed DEF byte for byte, and the copy
+without constraints/smg_common.sdc failed. .ci/run passed its 14 steps on a
+clean clone of 2ff79b2 with HOME unset.
+
+Release
+-------
+
+The release bars and the clean-clone build are in the README's Status, with
+the commit they ran at.
