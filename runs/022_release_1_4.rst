@@ -126,5 +126,41 @@ clean clone of 2ff79b2 with HOME unset.
 Release
 -------
 
-The release bars and the clean-clone build are in the README's Status, with
-the commit they ran at.
+``signoff run --release`` at 8dcc1fe, the changed revisions first, two at a
+time:
+
+.. code-block:: text
+
+   SIGNOFF PASS smg_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS smg_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF FAIL smg (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
+   SIGNOFF FAIL smg_eco (not signed off): 31 passed; failed: rebuilt; not applicable: levels, faults
+           error run: rebuilt.built: there is no file build/views/smg/*.lef
+
+The two unchanged revisions' release runs failed only their rebuilt check,
+because this checkout had not built their views (make views and make
+views-smg_eco). After building them, both runs were started again but were
+stopped unfinished at the end of the session. Release 1.4's bars are
+therefore met for smg_fix and smg_eco_fix and open for smg and smg_eco at
+8dcc1fe, whose layouts are release 1.3's, which passed its bars at eaa3924
+(run 020).
+
+``make signoff`` in a clean clone of 8dcc1fe, with an empty build folder and
+an empty HOME, at 6 threads, built every level, ran every project check and
+started the four sign-off runs. Beside the first release runs, three sign-off
+runs at once ran the machine out of memory (the kernel killed a DRC process)
+and the session's restart stopped the rest. A second ``make signoff`` in the
+same clone found the builds up to date, ran the project's checks again, and
+gave:
+
+.. code-block:: text
+
+   smg: SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   smg_eco: SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+   smg_fix: SIGNOFF PASS smg_fix: 32 passed; not applicable: levels, faults
+   smg_eco_fix: SIGNOFF PASS smg_eco_fix: 32 passed; not applicable: levels, faults
+
+Every project check passed in both: bad inputs, equivalence, lane counts, the
+four-state check, scan shift, clock activity, the views of all four
+revisions with both replays, the I/O revision's checks, and the change's
+bench, clock reports and checks.
