@@ -7,8 +7,8 @@ FIX_FLOORPLAN_SETTINGS_smg_eco_fix := eco/smg_eco_floorplan.tcl
 # The change's one register, on an ungated clk_core leaf.
 FIX_UNGATED := u_read_port.unheld_access
 
-.PHONY: fix-checks check-floorplan-fix scan-shift-fix activity-fix xcheck-fix fix-bad-inputs \
-    $(foreach revision,$(FIX_REVISIONS),check-floorplan-$(revision) scan-shift-$(revision) activity-$(revision))
+.PHONY: fix-checks check-floorplan-fix scan-shift-fix activity-fix tracks-fix xcheck-fix fix-bad-inputs \
+    $(foreach revision,$(FIX_REVISIONS),check-floorplan-$(revision) scan-shift-$(revision) activity-$(revision) tracks-$(revision))
 
 # fix_floorplan REVISION DEF USED LOG
 fix_floorplan = DEF=$(2) USED_SPARES=$(3) SPARE_LIST=$(SPARE_LIST) \
@@ -24,8 +24,12 @@ fix_activity = $(MAKE) --no-print-directory activity-netlist SIM_ACTIVITY_NETLIS
     SIM_DESIGN=design_fix.json SIM_INC=$(FIX_SRC)/rtl SIM_BENCH_FILES="$(FIX_BENCH_FILES)" \
     SIM_ACTIVITY_UNGATED=$(FIX_UNGATED) $(if $(3),SIM_ACTIVITY_RUNS=$(strip $(3)))
 
+# fix_tracks DEF NETS REPORT
+fix_tracks = python3 scripts/check_fix_tracks.py $(1) $(2) flow/settings.tcl $(TECH_LEF) --report $(3) \
+    --edges $(patsubst %.txt,%_edges.txt,$(3))
+
 # fix_inputs REVISION: the final folder's files that the checks read, which only the change's own stage makes
-fix_inputs = for file in $(addprefix $(call fix_final,$(1))/,$(TOP).def $(TOP).v reports/used_spares.txt reports/scan_chains.txt); do \
+fix_inputs = for file in $(addprefix $(call fix_final,$(1))/,$(TOP).def $(TOP).v reports/used_spares.txt reports/scan_chains.txt reports/changed_nets.txt); do \
     test -f $$file || { echo "$(1): no $$file, made by make fix"; exit 1; }; done
 
 # PER REVISION
@@ -46,6 +50,11 @@ activity-$(1): fix-sources
 	@$$(call fix_inputs,$(1))
 	@echo "activity-$(1): $(call fix_final,$(1))/$(TOP).v"
 	@$$(call fix_activity,$(call fix_final,$(1))/$(TOP).v,$(FIX_CHECKS_DIR)/$(1)/activity)
+
+tracks-$(1):
+	@$$(call fix_inputs,$(1))
+	@mkdir -p $(FIX_CHECKS_DIR)/$(1)
+	@$$(call fix_tracks,$(call fix_final,$(1))/$(TOP).def,$(call fix_final,$(1))/reports/changed_nets.txt,$(FIX_CHECKS_DIR)/$(1)/tracks.txt)
 endef
 $(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_checks,$(revision))))
 
@@ -53,12 +62,13 @@ $(foreach revision,$(FIX_REVISIONS),$(eval $(call fix_checks,$(revision))))
 check-floorplan-fix: $(foreach revision,$(FIX_REVISIONS),check-floorplan-$(revision))
 scan-shift-fix: $(foreach revision,$(FIX_REVISIONS),scan-shift-$(revision))
 activity-fix: $(foreach revision,$(FIX_REVISIONS),activity-$(revision))
+tracks-fix: $(foreach revision,$(FIX_REVISIONS),tracks-$(revision))
 
 xcheck-fix: fix-sources
 	@$(MAKE) --no-print-directory xcheck SIM_RTL_LIST=$(FIX_RTL_LIST) SIM_INC=$(FIX_SRC)/rtl SIM_BUILD=$(FIX_CHECKS_DIR)/rtl
 
 # Every group runs, so that one failure does not hide the others.
-FIX_CHECK_GROUPS := check-floorplan-fix scan-shift-fix activity-fix xcheck-fix fix-bad-inputs
+FIX_CHECK_GROUPS := check-floorplan-fix scan-shift-fix activity-fix tracks-fix xcheck-fix fix-bad-inputs
 
 fix-checks:
 	@status=0; \
@@ -88,3 +98,10 @@ fix-bad-inputs: fix-sources
 	python3 tests/cases/fix_flag_edits.py gated $(call fix_final,smg_fix)/$(TOP).v $(CASES_DIR)/fix_flag_gated/$(TOP).v $(FIX_UNGATED)
 	$(call expect_failure,fix_flag_gated,$(call fix_activity,$(CASES_DIR)/fix_flag_gated/$(TOP).v,$(CASES_DIR)/fix_flag_gated/activity,\
 	    workload),FAIL ungated: $(FIX_UNGATED) (spare_readeast_sdfrtp_1_0) has no edge)
+	@mkdir -p $(CASES_DIR)/fix_tracks_filled $(CASES_DIR)/fix_net_unrouted
+	python3 tests/cases/fix_tracks_filled.py $(call fix_final,smg_fix)/$(TOP).def $(CASES_DIR)/fix_tracks_filled/$(TOP).def unheld_access_0
+	$(call expect_failure,fix_tracks_filled,$(call fix_tracks,$(CASES_DIR)/fix_tracks_filled/$(TOP).def,$(call fix_final,smg_fix)/reports/changed_nets.txt,\
+	    $(CASES_DIR)/fix_tracks_filled/tracks.txt),FAIL tracks .* above the router.s capacity, .* on met4 .*(unheld_access_0))
+	{ cat $(call fix_final,smg_fix)/reports/changed_nets.txt; echo unheld_access_spare; } > $(CASES_DIR)/fix_net_unrouted/changed_nets.txt
+	$(call expect_failure,fix_net_unrouted,$(call fix_tracks,$(call fix_final,smg_fix)/$(TOP).def,$(CASES_DIR)/fix_net_unrouted/changed_nets.txt,\
+	    $(CASES_DIR)/fix_net_unrouted/tracks.txt),FAIL 1 changed nets have no wire: unheld_access_spare)
