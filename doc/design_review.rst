@@ -717,9 +717,13 @@ gate-level simulation of our own.
        timed them without wire load. The run shows nothing of the change's
        congestion.
      - minor
-     - The script judges congestion on the new nets' detailed routes (a track
-       count as in row 11) or leaves the report out.
-     - open
+     - Taken in part after release 1.4. A check of the routed layouts (make
+       tracks-fix) measures every gcell edge that a changed net crosses
+       against the global router's capacity. It finds at most 84% of met4's
+       free width, against 90%, on the STATUS decode net, as in 1.3. The
+       change's script still times its global routes as before, so the two
+       nets without a global route get no wire load there.
+     - make tracks-fix in make fix-checks, and its bad inputs (run 023)
    * - 13
      - antennas and layers
      - The router ended with 0 violations and the antenna check gives 0 on

@@ -973,8 +973,12 @@ corner and rdata_hold[4] in the west block, about 3.4 mm apart. The wire runs
 down the channel east of the response banks and along the south band, below
 the bank row. It crosses the band between the macro rows only in its first
 hop, east of both rows, and so stays out of the lanes' congestion: the
-design review measured at most 59% of the tracks used along its route,
-against 89% in the lanes' band. The chain is 4,304 um long, about 300 um more
+design review measured at most 59% of the tracks used along its long
+segments, against 89% in the lanes' band. On the routed layouts, make
+tracks-fix holds every gcell edge that a changed net crosses to the global
+router's capacity. The flag's chain takes at most 63% there, and the worst
+changed net, the STATUS decode in the register block, 84% of met4 as in 1.3
+(run 023). The chain is 4,304 um long, about 300 um more
 than the clusters' own distances, mostly for the detour to spread14. The script chains the free buf_4 spares, each the one
 within 700 um that lies nearest the register port, after a first buffer in the
 flag's own cluster so that the flag drives only its neighbours. Run 021 gives

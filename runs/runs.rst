@@ -225,6 +225,17 @@ Runs
      - 0
      - 493,661
 
+   * - 023
+     - a185aa3
+     - check of release 1.4's routed layouts: tracks along the 32 rerouted
+       nets, worst 84% of met4 against 90%; no new layout
+     - +0.327
+     - 0
+     - +0.101
+     - 0 on the 32 rerouted nets
+     - 0
+     - 493,661
+
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on. Each run that decided something has a record beside this
@@ -236,4 +247,5 @@ clock tree trials of release 1.1), 013 (clock-pin slew), 014 (release 1.1
 base), 015 (its I/O revision), 016 (release 1.1), 017 (release 1.2, the
 clock activity test), 018 (the activity test against changes of our own),
 019 (spare cells and the clock tree sizing), 020 (release 1.3), 021 (the
-metal-only change's trials) and 022 (release 1.4).
+metal-only change's trials), 022 (release 1.4) and 023 (tracks along the
+changed nets).
