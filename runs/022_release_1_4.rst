@@ -140,10 +140,19 @@ time:
 The two unchanged revisions' release runs failed only their rebuilt check,
 because this checkout had not built their views (make views and make
 views-smg_eco). After building them, both runs were started again but were
-stopped unfinished at the end of the session. Release 1.4's bars are
-therefore met for smg_fix and smg_eco_fix and open for smg and smg_eco at
-8dcc1fe, whose layouts are release 1.3's, which passed its bars at eaa3924
-(run 020).
+stopped unfinished at the end of that session. They were run again, side by
+side, in the clean clone of 8dcc1fe below, whose build held every view:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   figures: ... power_mw=98.637 setup_slack_ns=0.32707 hold_slack_ns=0.10065 ...
+   PASS  rebuilt      6 of 6 items passed
+   SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+   figures: ... power_mw=98.633 setup_slack_ns=0.32707 hold_slack_ns=0.10065 ... eco_cell_share=0
+
+Release 1.4's bars are met for all four configurations at 8dcc1fe.
 
 ``make signoff`` in a clean clone of 8dcc1fe, with an empty build folder and
 an empty HOME, at 6 threads, built every level, ran every project check and
