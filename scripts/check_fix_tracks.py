@@ -8,6 +8,11 @@ import sys
 HORIZONTAL = {"met1", "met3", "met5"}
 
 
+def axes(layer):
+    """The axis along a layer's wires and the axis across them, which its tracks are counted on."""
+    return ("X", "Y") if layer in HORIZONTAL else ("Y", "X")
+
+
 class DefError(Exception):
     pass
 
@@ -210,7 +215,7 @@ def main():
         fail(f"{args.nets} names no net")
     changed_set = set(changed)
     for layer in limits:
-        if (layer, "Y" if layer in HORIZONTAL else "X") not in tracks:
+        if (layer, axes(layer)[1]) not in tracks:
             fail(f"no tracks across {layer}")
 
     def cell_span(axis, index):
@@ -229,7 +234,7 @@ def main():
         if (y1 != y2) if horizontal else (x1 != x2):
             return
         across, along_low, along_high = (y1, min(x1, x2), max(x1, x2)) if horizontal else (x1, min(y1, y2), max(y1, y2))
-        along_axis, across_axis = ("X", "Y") if horizontal else ("Y", "X")
+        along_axis, across_axis = axes(layer)
         grid_start, grid_count, grid_step = gcells[along_axis]
         first = max((along_low - grid_start) // grid_step + 1, 1)
         last = min(-((grid_start - along_high) // grid_step) - 1, grid_count - 1)
@@ -282,7 +287,7 @@ def main():
 
     def place(layer, edge):
         """The edge's midpoint."""
-        along_axis, across_axis = ("X", "Y") if layer in HORIZONTAL else ("Y", "X")
+        along_axis, across_axis = axes(layer)
         grid_start, _, grid_step = gcells[along_axis]
         low, high = cell_span(across_axis, edge[1])
         along, across = grid_start + edge[0] * grid_step, (low + high) / 2
@@ -294,8 +299,8 @@ def main():
     listed = []
     edges_of = collections.Counter()
     for (layer, edge), nets in judged.items():
-        low, high = cell_span("Y" if layer in HORIZONTAL else "X", edge[1])
-        pitch = tracks[(layer, "Y" if layer in HORIZONTAL else "X")][2]
+        low, high = cell_span(axes(layer)[1], edge[1])
+        pitch = tracks[(layer, axes(layer)[1])][2]
         power = union_length(power_bands[(layer, edge)], low, high)
         taken = union_length(bands[(layer, edge)] + power_bands[(layer, edge)], low, high) - power
         if power >= high - low:
