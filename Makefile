@@ -29,7 +29,10 @@ SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/flow/lib/$(macro)_TT_1p8V_2
 
 # SOURCES
 SDC_FUNC := constraints/smg_func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := constraints/smg_common.sdc constraints/smg_func.sdc constraints/smg_shift.sdc
+# The faster speed grade's functional constraints. No stage reads them yet, so they are kept out of SDC_FILES.
+FAST_SDC := constraints/smg_func_fast.sdc
+FAST_PERIOD := $(shell sed -n -e 's/^create_clock -name clk_core -period \([0-9.][0-9.]*\) .*/\1/p' $(FAST_SDC))
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null | while read -r file; do \
     [ -z "$$file" ] || { [ -e "$$file" ] && echo "$$file" || echo "$(dir $(RTL_LIST))$$file"; }; done)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
