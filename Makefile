@@ -342,3 +342,6 @@ signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift acti
 
 # METAL-ONLY CHANGE
 include eco/fix.mk
+
+# FASTER SPEED GRADE
+include flow/grade.mk
