@@ -1094,3 +1094,231 @@ one new sink, and met5. Equivalence with the change's synthesized RTL proves
 the new function. The floorplan check holds the unused spares to this plan
 and the used ones to their 1.3 cell and place, and the scan shift runs
 through the lengthened chain.
+
+
+Speed grades
+------------
+
+The block gets a faster speed grade: clk_core at 98.304 MHz, a period of
+10.172 ns, 1.2 times 81.92 MHz. One new base layout, and the I/O revision
+made from it, will sign off at both grades. Everything else stays as the
+specification has it, at both grades: the outline and the eight macros,
+every port budget in ns, 0.37 / 0.05 ns of uncertainty and 5% OCV, insertion
+and skew per domain, clk_cfg at 40 MHz and scan shift at 25 MHz, IR drop,
+layers, throughput, and the two fixed latencies. A response read reaches its
+accumulator 6 cycles after the macro captures the address, and read data
+returns 4 cycles after the address. Both are at their limit (Gram pipeline,
+Read port), so no register stage can be added on either path.
+
+Release 1.4's routed revisions, timed at 10.172 ns with sign-off's
+extraction (run 025), miss setup by 1.708 ns at 650 endpoints, all of them in
+the lanes and the builder's sums. Hold, the shift mode and every other class
+meet. The faster grade's constraints are constraints/smg_func_fast.sdc, which
+reads the functional constraints and defines clk_core anew, so each budget
+and bound stands once for both grades.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A register path at 10.172 ns and ss has the period less 0.37 ns of
+uncertainty and the capturing register's setup time (0.24 to 0.66 ns, 0.45 ns
+typical), plus the capture clock's latency less the launch clock's and the
+reconvergence credit. Out of that come the launching register's clock to
+output (0.7 to 0.95 ns) and the logic. With the tree as it is, the logic of a
+lane or builder path gets 8.2 to 8.6 ns, against 10.2 to 10.7 ns at
+12.207 ns. The table gives each class's worst path in run 025 and the change
+that brings it within budget. Logic and budget are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, edge
+     - logic / budget
+     - change for the faster grade
+   * - lane partial products, R+4
+     - 9.88 / 8.17
+     - Synthesis against the faster grade's constraints, which builds the
+       four 10 x 10 products with carry networks in place of ripple chains of
+       full adders (5 of them, 4.47 ns, on the worst path). The broadcast
+       side registers are clocked 0.42 ns after the lanes' term registers,
+       which this stage pays for; the tree puts them on earlier leaves as
+       far as the hub to side path allows.
+   * - builder sums
+     - 10.06 / 8.35
+     - Synthesis as above (9 full adders, 6.69 ns, today), and one copy of
+       window_antenna for each of the four slices, which removes the four
+       inverters (0.82 ns) that buffer the antenna select. The builder is on
+       neither fixed latency, so a further stage between the window and the
+       quad sums may be added if the copies do not suffice; it lengthens a
+       build by one cycle of 2,704 a set.
+   * - lane product, R+5
+     - 10.12 / 8.64
+     - Synthesis as above: the two 19-bit sums now ripple through 13 full
+       adders (8.39 ns).
+   * - lane accumulator loop, R+6
+     - 9.58 / 8.39
+     - The loop is one cycle and takes no stage. Synthesis as above gives
+       the 26-bit adds carry networks. The clear and edge selects are decoded
+       from the tags at R+5 into registers, one copy for each of main I,
+       main Q, edge I and edge Q, so that the loop holds only the add and a
+       two-way select of registered controls (in synthesis at 10.172 ns
+       acc_valid reaches 41 loads through one inverter). Neither latency
+       changes.
+   * - row writer
+     - 8.29 / 8.34
+     - A register after the main plus edge add. The writer has at least 30
+       cycles for at most 16 writes a group, and its latency is not fixed.
+   * - broadcast hub, R+2
+     - 7.76 / 7.99
+     - One copy of the sequencer's bcast_bank select for each half of the
+       hub, in place of 3 buffers (1.77 ns).
+   * - read port address to the output buffers, T to T+1
+     - 8.57 / 9.04
+     - One copy of the address registers for the lag 0 pair and one for the
+       lag 1 pair, each placed beside its macros. No stage is added.
+   * - SRAM read data to the read-data registers, after the falling edge
+     - 2.78 / 3.71
+     - None. The path loses half of the 2.035 ns, since data leave after the
+       falling edge, and keeps 0.93 ns. The read-data registers stay beside
+       each port.
+   * - clock-gate enables and test enables
+     - 7.72 / 8.07 and 5.38 / 5.69
+     - None. The gates sit 0.4 to 0.6 ns earlier on the tree than the
+       registers; the worst enable is the core reset opening an SRAM gate
+       through the reset tree (+0.35 ns), and the worst test enable scan_en
+       at 30% of the period (+0.30 ns).
+   * - register port crossings
+     - 4.77 / 7.85
+     - The bounds of the handshake and of the resets fall from 10.0 to
+       9.0 ns at both grades. Each must keep a held value within one clk_core
+       period less margin, and 10.0 ns leaves 0.172 ns at 10.172 ns, less
+       than the 0.37 ns uncertainty. The worst crossing then keeps 2.07 ns.
+       The scan enable's bound into clk_cfg is an asynchronous input's and
+       stays at 10.0 ns.
+
+Every class above also gains from the repair, which runs against the faster
+grade's constraints from placement on, and the tree builder keeps its
+0.3 ns skew bound. The macros and the pins stay where they are. The classes
+that miss lie inside the lane band and the builder, and the wires of their
+worst paths take 0.03 to 0.06 ns, so no macro or pin move would shorten
+them.
+
+Synthesis at 10.172 ns (run 025, not placed) gave 34,612 cells against
+33,238 (+1,374) and 4,378 um2 more cell area (+1.2% of the logic), and its
+own estimate met every path, with the accumulator loop as the limit at
+0.000 ns. So the loop's registered selects are part of the plan from the
+start, and the copies above are added in the RTL. Synthesis reads the
+faster grade's constraints; the slower grade then meets with the same
+netlist.
+
+Ports
+~~~~~
+
+An output's budget runs from the mean clock arrival at the registers, so the
+launching register's place on the tree counts on every port path. At
+10.172 ns an output register has the period less 0.37 ns and the outside
+delay: 4.90 ns in the base (4.9 ns outside) and 3.10 ns in the I/O revision
+(6.7 ns outside) for its latency above the mean, clock to output and the
+path to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - budget outside (ns)
+     - slack at 12.207 ns
+     - slack at 10.172 ns
+   * - read data and set ready, base (east)
+     - 4.9
+     - +4.208
+     - +2.173
+   * - read data and set ready, I/O revision (north)
+     - 6.7
+     - +2.378
+     - +0.343
+   * - read address, release, base / revision
+     - 5.5 / 6.1
+     - +3.752 / +3.128
+     - +1.717 / +1.093
+   * - estimate stream, base / revision
+     - 4.9 / 6.1
+     - +4.532 / +3.332
+     - +2.497 / +1.297
+   * - est_ready
+     - 4.9
+     - +5.146
+     - +3.111
+
+The I/O revision's north outputs are the tightest. Their worst, rd_set_ready,
+is launched 0.20 ns before the mean arrival and takes 0.95 ns to its output,
+then two clkbuf_1 repeaters that the revision's repair put on the route to
+the north edge (1.39 ns) and the output buffer (0.60 ns). The revision's
+ECO script on the new base sizes its repeaters against the faster grade's
+constraints, and the new base keeps the read port's output registers on
+leaves within 0.2 ns of the mean, since the revision may not touch the tree.
+The north outputs must keep at least 0.3 ns at 10.172 ns in the revision.
+
+The register port runs on clk_cfg, which does not change.
+
+Power
+~~~~~
+
+Our own goals, with 6 mW assumed for each SRAM at both grades, are the
+sustained workload at 81.92 MHz within 100 mW, as now, and at 98.304 MHz
+within 120 mW, the same energy a set. Release 1.4's base draws 98.64 mW at
+81.92 MHz, and scaled to 98.304 MHz with the same activity a cycle
+108.76 mW (run 025).
+
+One layout serves both grades, so whatever the faster grade adds is paid at
+81.92 MHz too, where 1.36 mW is left. The extra cells go where the time is
+short: the carry networks of the lanes' three stages and of the builder's
+sums, the accumulator loop's registered selects, and the copies of the
+antenna select, the hub select and the read port's address. The builder's
+pipeline clock runs in 8.4% of the workload's cycles and its sums change
+only during builds, so its cells cost little. The lanes switch in every
+cycle of a Gram phase, so nearly all of the extra power is there. At
+release 1.4's average of 0.35 uW for each combinational cell at 81.92 MHz,
+the trial's 1,374 cells would add 0.5 mW; we budget 1.0 mW for them, since
+adder cells in the lanes switch more than the average cell, and 0.3 mW for
+the register copies, which are gated with their stage where they belong to
+one. That leaves about 0.06 mW at 81.92 MHz. If the new base's sign-off
+power at 81.92 MHz exceeds 100 mW, the broadcast side into a lane that is
+not live is held, so that its multipliers stand still outside live samples
+(a third of the lane cycles in the workload).
+
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
+
+All layers of the new base are new, so it takes STATUS bit 4 (unheld_access)
+into the RTL, model and testbench from eco/fix's patches, and the metal-only
+change's script is not run on it. The 35 spare clusters stay as planned
+(Spare cells), with all 560 spare cells free again.
+
+Hold
+~~~~
+
+Hold is judged once at ff for both grades, since a same-edge check does not
+depend on the period, with the flow's 0.15 ns margin at every endpoint. In
+run 025 the worst hold is +0.129 ns in the functional mode and +0.101 ns in
+shift, at both periods. The hold delay cells on the input ports (1.37 ns on
+est_data, 0.83 ns on rd_release in the revision) cost setup at the faster
+grade, and those inputs keep 1.30 and 1.09 ns there.
+
+Resets, accesses after a reset and shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset in mid-traffic and an access in the first cycle after each
+reset ends are timed as before: the reset synchronizers and the register
+bridge's handshake count clk_core edges, not time, and the testbench runs
+them at both periods (run 024). The shift mode keeps its 40 ns clocks and
+its constraints at both grades.
+
+Sign-off
+~~~~~~~~
+
+The new base and its revision get two more configurations, smg_fast and
+smg_eco_fast, on the same layouts as smg and smg_eco: the same limits, the
+functional mode from constraints/smg_func_fast.sdc (the revision's from its
+patched copy), the shift mode unchanged, and a design file whose clk_core
+period is 10.172 ns, so that the bench and the power run at that period.
+CI runs the bench at both periods.
