@@ -236,9 +236,22 @@ Runs
      - 0
      - 493,661
 
+   * - 025
+     - 9b84df7
+     - release 1.4's routed revisions timed at the faster grade, 10.172 ns,
+       with sign-off's extraction; 650 endpoints fail in the lanes and the
+       builder; no new layout
+     - -1.708
+     - -478.5
+     - +0.101
+     - release 1.4's
+     - 0
+     - 493,661
+
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
-from run 003 on. Each run that decided something has a record beside this
+from run 003 on, except run 025's, which are read at the faster grade's period
+by the project's timing script on sign-off's extraction. Each run that decided something has a record beside this
 table: 001, 002, 003 (rebuild), 004 (frozen outline and the clock tree), 005
 (implant spacing), 006 (signed off), 007 (signed off with the bench that
 catches every drawn mutant), 008 (die at the origin), 009 (the I/O
@@ -247,5 +260,6 @@ clock tree trials of release 1.1), 013 (clock-pin slew), 014 (release 1.1
 base), 015 (its I/O revision), 016 (release 1.1), 017 (release 1.2, the
 clock activity test), 018 (the activity test against changes of our own),
 019 (spare cells and the clock tree sizing), 020 (release 1.3), 021 (the
-metal-only change's trials), 022 (release 1.4) and 023 (tracks along the
-changed nets).
+metal-only change's trials), 022 (release 1.4), 023 (tracks along the
+changed nets), 024 (the testbench at both clock ratios) and 025 (release 1.4
+at the faster grade).
