@@ -107,6 +107,8 @@ def split(check, period):
                 wires += delay
         previous = point
     parts.append(("wires", wires))
+    if data:
+        parts.append(("logic and wires", (data[-1]["arrival"] - data[0]["arrival"]) * NS))
     capture = target_clock[-1]["arrival"] * NS if target_clock else 0.0
     return parts, kinds, capture
 
