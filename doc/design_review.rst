@@ -766,3 +766,154 @@ Rows 1, 6, 8, 9 and 11 give the figures of the reviewed layouts, before the
 change of row 5. That change moved three taps at the read port and left the
 cells, the repeaters and the clock leaf as they were; the plan gives the
 figures of the final layouts (run 022).
+
+Speed grade review
+------------------
+
+The plan's section Speed grades was reviewed by a reviewer who had no part in
+it, with the requirements, the request for the faster grade and run 025's
+timing. We recomputed every stage budget from run 025's class reports, timed
+both release 1.4 layouts with sign-off's slow-corner extraction and the
+faster grade's constraints in openroad, split sign-off's per-instance power
+by cell type and by place, and read the RTL, the constraints, the
+specification's limits and the synthesis trial's reports. We ran no
+sign-off, simulation, synthesis or layout of our own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 36 8 26 16
+
+   * - #
+     - case
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - north read-port outputs with the tree's insertion
+     - rd_set_ready keeps +0.343 ns at 10.172 ns in the I/O revision, with its
+       register launched 0.198 ns before the mean arrival. The plan allowed
+       the register's leaf within 0.2 ns of the mean, and a launch 0.2 ns
+       after it leaves -0.055 ns. Its two clkbuf_1 repeaters (1.39 ns) are
+       the base's, not the revision's, and also carry rd_set_ready's loads
+       inside the block (6 at its output, 5 after the first repeater).
+     - major
+     - The new base's RTL gives rd_set_ready a register of its own for the
+       pin, loaded at the same edge, so that it drives only the output
+       buffer and the next scan flop. The revision keeps at least 0.3 ns.
+     - smg_eco_fast's sign-off slack at rd_set_ready
+   * - 2
+     - power at 81.92 MHz after the faster grade's cells
+     - The plan's arithmetic was right (1.36 - 1.0 - 0.3 = 0.06 mW) but the
+       budget was not enough. It left out the repair that the trial's
+       netlist will need (synthesis's total negative slack -290.8 ns against
+       -177.3 ns for release 1.4, with repair buffers at 5.00 mW), the
+       0.09 to 0.6 mW by which layouts have moved between releases, and a
+       row writer stage of 52 flops (0.20 mW), which would leave -0.14 mW.
+     - major
+     - The new base holds a lane's multipliers still when it is not live,
+       from the start: each lane gets its own copy of the broadcast side
+       register, loaded behind its operand gate. Every new register is
+       gated, and the row writer's change is a gated register of the
+       rounding constant (row 4).
+     - smg's and smg_fast's sign-off power on the new base
+   * - 3
+     - read port address copies
+     - Each output pair's two macros stand 1,283 um apart, so a copy of the
+       address registers cannot sit beside both. A copy far from the port
+       moves about 2.5 mm onto the revision's rd_addr input path, which has
+       2.74 ns from the pin. The class meets at +0.468 ns without it.
+     - minor
+     - Dropped from the plan.
+     - smg_eco_fast's slack at rd_addr and the SRAM address pins
+   * - 4
+     - row writer
+     - The register after the main plus edge add already exists (add_sum_i
+       and add_sum_q). The +0.046 ns path runs from out_shift through the
+       decode of the rounding constant.
+     - minor
+     - The rounding constant gets a gated register, loaded with the set's
+       configuration.
+     - smg_fast's sign-off slack
+   * - 5
+     - crossing figures
+     - The plan's 4.77 / 7.85 ns took clk_cfg's launch latency (0.933 ns) off
+       both figures, but a bound set with -ignore_clock_latency does not
+       count it. The worst crossing is 5.71 ns of logic against 8.78 ns at
+       the 10.0 ns bound and 7.78 ns at 9.0 ns. The slacks were right.
+     - minor
+     - The plan gives 5.71 / 8.78 ns. The class report now prints each
+       worst path's logic from its launching pin, and run 025 was rerun.
+     - make grade-timing
+   * - 6
+     - shift mode
+     - The crossing bounds are in the constraints that the shift mode also
+       reads, where such a bound is the only reported setup path. At 9.0 ns
+       it keeps +2.07 ns instead of +3.07 ns, so the shift mode's
+       constraints do change.
+     - minor
+     - The plan says so.
+     - smg_fast's and smg's shift slack
+   * - 7
+     - hold
+     - The plan said hold keeps the 0.15 ns margin at every endpoint. On
+       sign-off's extraction 3,263 endpoints are under 0.15 ns at ff, the
+       worst at +0.129 ns (functional) and +0.101 ns (shift).
+     - minor
+     - The plan calls 0.15 ns the repair target on the flow's own
+       extraction and gives sign-off's figures.
+     - smg_fast's and smg_eco_fast's hold at ff
+   * - 8
+     - sign-off configurations
+     - The specification's limits bind clk_core to a period of 12.207 ns at
+       most, and the first matching entry binds, so they never hold smg_fast
+       to 10.172 ns. The configurations' power goal is 100 mW, where the
+       faster grade's is 120 mW.
+     - minor
+     - smg_fast and smg_eco_fast get a design file whose clk_core period
+       and target are 10.172 ns, and a goal of 120 mW. A limits entry at
+       10.172 ns belongs in the specification's limits and is left to them.
+     - signoff validate and the two configurations' runs
+   * - 9
+     - clock tree claims
+     - clk_core's tree is the flow's own, whose skew bound is 0.6 ns, not the
+       tree builder's 0.3 ns, and nothing in it could put the broadcast side
+       registers on earlier leaves.
+     - minor
+     - Both claims removed. The per-lane side registers (row 2) start the
+       worst stage inside the lane instead.
+     - the clock report on the new base
+   * - 10
+     - a core reset in mid-traffic and an access after each reset, at
+       10.172 ns
+     - The plan cited run 024 for the testbench at both periods before run
+       024 had landed. The reset logic itself holds: the synchronizers and
+       the handshake count edges, the core is out of reset within 3 core
+       edges (30.5 ns), and the reset and handshake bounds keep +8.5 ns.
+     - minor
+     - Run 024 lands with the plan and names the core_reset,
+       core_reset_cfg, cfg_reset and test_mode_reset runs at both periods.
+     - run 024; CI's bench at both periods
+   * - 11
+     - SRAM figures
+     - The SRAM slacks (+0.93 ns read data, +0.468 ns inputs) and the power
+       figures rest on typical-only SRAM views and were not marked as
+       estimates.
+     - minor
+     - Marked as estimates.
+     - none needed
+
+Cases worked with no fault beyond the rows above: the stage budgets, which
+match the plan's within 0.01 ns, and no change adds a register on either
+fixed-latency path; the worst stage, the lanes' partial products at
+-1.708 ns (the builder's sums follow at -1.702 ns); the SRAM read data,
+which lose exactly half of the 2.035 ns, and the SRAM inputs, +0.468 ns
+setup and +0.155 ns hold; the clock-gate enables, +0.350 ns at the enable
+and +0.301 ns at the test enable; the shift mode at 40 ns, +3.073 ns setup
+and +0.101 ns hold; and the ports table, whose every slack at 10.172 ns is
+the slack at 12.207 ns less 2.035 ns. The failing paths' wires take 0.003 to
+0.061 ns and the north pin is no farther from rd_set_ready's register than
+the east one (456 against 474 um), so no macro or pin move is called for.
+The accumulator loop's own add (main_i back to main_i) is at -0.684 ns
+today, so it needs the carry networks as well as the registered selects;
+the plan says so.

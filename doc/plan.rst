@@ -1139,10 +1139,9 @@ that brings it within budget. Logic and budget are in ns.
      - 9.88 / 8.17
      - Synthesis against the faster grade's constraints, which builds the
        four 10 x 10 products with carry networks in place of ripple chains of
-       full adders (5 of them, 4.47 ns, on the worst path). The broadcast
-       side registers are clocked 0.42 ns after the lanes' term registers,
-       which this stage pays for; the tree puts them on earlier leaves as
-       far as the hub to side path allows.
+       full adders (5 of them, 4.47 ns, on the worst path). Each lane gets
+       its own copy of the broadcast side register (Power below), so the
+       stage starts inside the lane.
    * - builder sums
      - 10.06 / 8.35
      - Synthesis as above (9 full adders, 6.69 ns, today), and one copy of
@@ -1162,25 +1161,33 @@ that brings it within budget. Logic and budget are in ns.
        from the tags at R+5 into registers, one copy for each of main I,
        main Q, edge I and edge Q, so that the loop holds only the add and a
        two-way select of registered controls (in synthesis at 10.172 ns
-       acc_valid reaches 41 loads through one inverter). Neither latency
-       changes.
+       acc_valid reaches 41 loads through one inverter). The loop's own add
+       (main_i back to main_i) is at -0.684 ns today, so it needs the carry
+       networks as well. Neither latency changes.
    * - row writer
      - 8.29 / 8.34
-     - A register after the main plus edge add. The writer has at least 30
-       cycles for at most 16 writes a group, and its latency is not fixed.
+     - The worst path runs from out_shift through the decode of the rounding
+       constant into the main plus edge add. The rounding constant gets a
+       register of its own, loaded with the set's configuration behind a
+       clock gate, so it is static during a set. The writer's latency is not
+       fixed, and it has at least 30 cycles for at most 16 writes a group.
    * - broadcast hub, R+2
      - 7.76 / 7.99
      - One copy of the sequencer's bcast_bank select for each half of the
        hub, in place of 3 buffers (1.77 ns).
    * - read port address to the output buffers, T to T+1
      - 8.57 / 9.04
-     - One copy of the address registers for the lag 0 pair and one for the
-       lag 1 pair, each placed beside its macros. No stage is added.
+     - None. The class meets at +0.468 ns (+0.458 ns in the I/O revision).
+       A copy of the address registers beside one output pair would not
+       help: the two macros of a pair stand 1,283 um apart, and a copy far
+       from the port moves the distance onto the revision's rd_addr input
+       path, which has 2.74 ns from the pin.
    * - SRAM read data to the read-data registers, after the falling edge
      - 2.78 / 3.71
      - None. The path loses half of the 2.035 ns, since data leave after the
        falling edge, and keeps 0.93 ns. The read-data registers stay beside
-       each port.
+       each port. Like every SRAM figure here it is an estimate, since the
+       SRAM views are typical only.
    * - clock-gate enables and test enables
      - 7.72 / 8.07 and 5.38 / 5.69
      - None. The gates sit 0.4 to 0.6 ns earlier on the tree than the
@@ -1188,17 +1195,18 @@ that brings it within budget. Logic and budget are in ns.
        through the reset tree (+0.35 ns), and the worst test enable scan_en
        at 30% of the period (+0.30 ns).
    * - register port crossings
-     - 4.77 / 7.85
+     - 5.71 / 8.78
      - The bounds of the handshake and of the resets fall from 10.0 to
        9.0 ns at both grades. Each must keep a held value within one clk_core
        period less margin, and 10.0 ns leaves 0.172 ns at 10.172 ns, less
-       than the 0.37 ns uncertainty. The worst crossing then keeps 2.07 ns.
-       The scan enable's bound into clk_cfg is an asynchronous input's and
-       stays at 10.0 ns.
+       than the 0.37 ns uncertainty. The worst crossing then keeps 2.07 ns
+       (5.71 ns against 7.78 ns). The same bounds are read by the shift mode,
+       whose only reported setup path is such a bound: it keeps 2.07 ns
+       instead of 3.07 ns. The scan enable's bound into clk_cfg is an
+       asynchronous input's and stays at 10.0 ns.
 
 Every class above also gains from the repair, which runs against the faster
-grade's constraints from placement on, and the tree builder keeps its
-0.3 ns skew bound. The macros and the pins stay where they are. The classes
+grade's constraints from placement on. The macros and the pins stay where they are. The classes
 that miss lie inside the lane band and the builder, and the wires of their
 worst paths take 0.03 to 0.06 ns, so no macro or pin move would shorten
 them.
@@ -1251,12 +1259,17 @@ path to the pin.
 
 The I/O revision's north outputs are the tightest. Their worst, rd_set_ready,
 is launched 0.20 ns before the mean arrival and takes 0.95 ns to its output,
-then two clkbuf_1 repeaters that the revision's repair put on the route to
-the north edge (1.39 ns) and the output buffer (0.60 ns). The revision's
-ECO script on the new base sizes its repeaters against the faster grade's
-constraints, and the new base keeps the read port's output registers on
-leaves within 0.2 ns of the mean, since the revision may not touch the tree.
-The north outputs must keep at least 0.3 ns at 10.172 ns in the revision.
+then two clkbuf_1 repeaters (1.39 ns) and the output buffer (0.60 ns). The
+repeaters are the base's: the same register also drives rd_set_ready's
+loads inside the block (6 at its output, 5 more after the first repeater).
+A launch 0.2 ns after the mean instead of before would leave -0.055 ns. So
+the new base's RTL gives rd_set_ready a register of its own for the pin,
+loaded at the same edge from the same value, so that it drives only the
+output buffer and the next scan flop, as rd_data's and rd_set_codes'
+registers already do; no latency changes. The revision may not
+touch the tree, so the base's tree and this register decide the margin,
+and the north outputs must keep at least 0.3 ns at 10.172 ns in the
+revision.
 
 The register port runs on clk_cfg, which does not change.
 
@@ -1272,19 +1285,32 @@ within 120 mW, the same energy a set. Release 1.4's base draws 98.64 mW at
 One layout serves both grades, so whatever the faster grade adds is paid at
 81.92 MHz too, where 1.36 mW is left. The extra cells go where the time is
 short: the carry networks of the lanes' three stages and of the builder's
-sums, the accumulator loop's registered selects, and the copies of the
-antenna select, the hub select and the read port's address. The builder's
-pipeline clock runs in 8.4% of the workload's cycles and its sums change
-only during builds, so its cells cost little. The lanes switch in every
-cycle of a Gram phase, so nearly all of the extra power is there. At
-release 1.4's average of 0.35 uW for each combinational cell at 81.92 MHz,
-the trial's 1,374 cells would add 0.5 mW; we budget 1.0 mW for them, since
-adder cells in the lanes switch more than the average cell, and 0.3 mW for
-the register copies, which are gated with their stage where they belong to
-one. That leaves about 0.06 mW at 81.92 MHz. If the new base's sign-off
-power at 81.92 MHz exceeds 100 mW, the broadcast side into a lane that is
-not live is held, so that its multipliers stand still outside live samples
-(a third of the lane cycles in the workload).
+sums, the accumulator loop's registered selects, the copies of the antenna
+select and the hub select, the pin register of rd_set_ready and the row
+writer's rounding constant. The builder's pipeline clock runs in 8.4% of
+the workload's cycles and its sums change only during builds, so its cells
+cost little. The lanes switch in every cycle of a Gram phase, so nearly all
+of the extra power is there. At release 1.4's average of 0.35 uW for each
+combinational cell at 81.92 MHz, the trial's 1,374 cells would add 0.5 mW;
+we count 1.0 mW, since adder cells in the lanes switch more than the average
+cell. Repair will add buffers as well, since the trial's netlist starts
+further from timing than release 1.4's did (synthesis's total negative
+slack -290.8 ns against -177.3 ns), and repair buffers draw 5.00 mW today.
+The repair buffers' power has also moved by 0.09 to 0.6 mW between
+releases (Power). These costs together take the 1.36 mW.
+
+So the new base pays for them in its RTL from the start. Each lane gets its
+own copy of the broadcast side register in place of the two shared ones,
+loaded behind the lane's operand gate, so that a lane that is not live
+holds its multipliers still. Today they follow the broadcast side in every
+cycle of a Gram phase, and a third of the workload's lane cycles are not
+live. The copy also starts the partial products at a register inside the
+lane, which the worst class needs. Every new register is gated with the
+stage it belongs to, and the rounding constant loads only with a set's
+configuration. Sign-off's power on the new base decides: at most 100 mW at
+81.92 MHz and 120 mW at 98.304 MHz, with the figures and the held lanes'
+saving in the run record. Power and the SRAM views' share of it are
+estimates, since the views are typical only.
 
 Release 1.4's change
 ~~~~~~~~~~~~~~~~~~~~
@@ -1298,9 +1324,10 @@ Hold
 ~~~~
 
 Hold is judged once at ff for both grades, since a same-edge check does not
-depend on the period, with the flow's 0.15 ns margin at every endpoint. In
-run 025 the worst hold is +0.129 ns in the functional mode and +0.101 ns in
-shift, at both periods. The hold delay cells on the input ports (1.37 ns on
+depend on the period. The flow repairs to a 0.15 ns margin on its own
+extraction; on sign-off's, run 025 reads the worst hold at +0.129 ns in the
+functional mode and +0.101 ns in shift, at both periods, with 3,263
+endpoints under 0.15 ns. The hold delay cells on the input ports (1.37 ns on
 est_data, 0.83 ns on rd_release in the revision) cost setup at the faster
 grade, and those inputs keep 1.30 and 1.09 ns there.
 
@@ -1317,8 +1344,13 @@ Sign-off
 ~~~~~~~~
 
 The new base and its revision get two more configurations, smg_fast and
-smg_eco_fast, on the same layouts as smg and smg_eco: the same limits, the
-functional mode from constraints/smg_func_fast.sdc (the revision's from its
-patched copy), the shift mode unchanged, and a design file whose clk_core
-period is 10.172 ns, so that the bench and the power run at that period.
-CI runs the bench at both periods.
+smg_eco_fast, on the same layouts as smg and smg_eco: the specification's
+limits as they are, the functional mode from constraints/smg_func_fast.sdc (the
+revision's from its patched copy), the shift mode unchanged, a design file
+whose clk_core period and target are 10.172 ns, so that the bench and the
+power run at that period and the constraints are held to it, and a power
+goal of 120 mW in place of 100 mW. The specification's limits bound
+clk_core's period at 12.207 ns at most, which 10.172 ns meets, so they do
+not hold the faster grade to its own period. Until they name 10.172 ns, the
+faster grade's period rests on the design file's target. CI runs the bench
+at both periods.

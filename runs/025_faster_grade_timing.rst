@@ -162,7 +162,7 @@ that the path may take at 10.172 ns, so that slack is budget less logic.
      - 0
      - 0
      - +0.343
-     - 2.01 / 2.36
+     - 2.01 / 2.35
      - the same path, against 6.7 ns outside
    * - read port inputs, I/O revision
      - 0
@@ -174,8 +174,9 @@ that the path may take at 10.172 ns, so that slack is budget less logic.
      - 0
      - 0
      - +3.073
-     - 4.77 / 7.85
-     - addr_hold to rdata_hold, against the 10.0 ns bound
+     - 5.71 / 8.78
+     - addr_hold to rdata_hold, against the 10.0 ns bound, which counts no
+       clock latency
    * - hold, every class, ff
      - 0
      - 0
@@ -183,7 +184,8 @@ that the path may take at 10.172 ns, so that slack is budget less logic.
      -
      - cfg_wdata to wdata_pin; +0.101 ns in shift
 
-Every class but the first four meets. The three lane stages and the builder
+Every class but the first four meets. The SRAM rows are estimates, since
+the SRAM views are typical only. The three lane stages and the builder
 sums spend most of their time in ripple chains of full adders at 0.7 to
 1.2 ns each, and the builder's also in buffering its antenna select. The row writer, the broadcast and the I/O revision's read-port
 outputs meet by under 0.35 ns. The SRAM read data lose half of the 2.035 ns
@@ -197,6 +199,12 @@ report's 4 ns, so it was read by a query of the worst path through each
 port group in the same setting (find_timing_paths): the estimate inputs
 +4.532 ns in the base and +3.332 ns in the revision, est_ready +5.146 ns,
 and the read port's inputs and outputs as the table gives them.
+
+A first version of the class report took the crossings' logic as 4.77 ns
+against 7.85 ns, because it took the launch clock's latency off the timer's
+arrival, which a bound set with -ignore_clock_latency does not include. The
+report now prints each worst path's logic from its launching pin, and the
+figures above are from that rerun; the slacks did not change.
 
 The full class reports, with each class's worst path, are in
 build/grade/REVISION/RUN.CORNER/classes.txt, and every endpoint's class and
