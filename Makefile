@@ -309,6 +309,11 @@ equiv: $(EQUIV_NETLIST)
 	cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_DIR)/equiv.log); status=$$?; tail -5 $(EQUIV_DIR)/equiv.log; exit $$status
 
+# The faster grade's period must read as one number before anything runs at it.
+.PHONY: fast-period
+fast-period:
+	@case "$(FAST_PERIOD)" in ''|*[!0-9.]*|*.*.*) echo "fast-period: no single clk_core period in $(FAST_SDC)"; exit 1;; esac
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow/floorplan $(BUILD)/flow/place $(SPARES_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/equiv
 

@@ -6,9 +6,11 @@ FIX_SRC := $(FIX_DIR)/src
 FIX_PATCHES := $(wildcard eco/fix/*.patch)
 FIX_RTL_LIST := $(FIX_SRC)/rtl/files.f
 FIX_BENCH_FILES := $(FIX_SRC)/model/smg_model.sv $(FIX_SRC)/tb/smg_tb.sv
-FIX_SIM = SIM_DESIGN=design_fix.json SIM_RTL_LIST=$(FIX_RTL_LIST) SIM_INC=$(FIX_SRC)/rtl SIM_BENCH_FILES="$(FIX_BENCH_FILES)" SIM_BUILD=$(FIX_DIR)/tb
+FIX_SIM_BUILD ?= $(FIX_DIR)/tb
+FIX_SIM = SIM_DESIGN=design_fix.json SIM_RTL_LIST=$(FIX_RTL_LIST) SIM_INC=$(FIX_SRC)/rtl SIM_BENCH_FILES="$(FIX_BENCH_FILES)" \
+    SIM_BUILD=$(FIX_SIM_BUILD)
 
-.PHONY: fix-sources fix-synth fix-bench fix-bench-verilator
+.PHONY: fix-sources fix-synth fix-bench fix-bench-verilator fix-bench-fast
 
 fix-sources: $(FIX_SRC)/.patched
 
@@ -32,12 +34,15 @@ fix-synth: fix-sources
 	$(MAKE) --no-print-directory synth RTL_LIST=$(FIX_RTL_LIST) SYNTH_DIR=$(FIX_SYNTH_DIR) STAMPS=$(FIX_DIR)/stamps
 
 # BENCH
-# The change's testbench on the change's RTL, in both simulators.
+# The change's testbench on the change's RTL, in both simulators, and in Verilator at the faster grade's period.
 fix-bench: fix-sources
 	$(MAKE) --no-print-directory bench $(FIX_SIM)
 
 fix-bench-verilator: fix-sources
 	$(MAKE) --no-print-directory bench-verilator $(FIX_SIM)
+
+fix-bench-fast: fix-sources
+	$(MAKE) --no-print-directory bench-fast $(FIX_SIM)
 
 # ECO SCRIPT
 # One script takes each revision's final database to its changed revision: smg to smg_fix, smg_eco to smg_eco_fix.

@@ -73,8 +73,7 @@ $(foreach revision,$(GRADE_REVISIONS),$(eval $(call grade_revision,$(revision)))
 # and switching power scaled to the faster grade's clock rate. The SRAMs keep their assumed power.
 GRADE_POWER_DIR := $(GRADE_DIR)/smg_fix/power
 
-grade-power: $(call fix_final,smg_fix)/$(TOP).def
-	@test -n "$(FAST_PERIOD)" || { echo "grade-power: no clk_core period in $(FAST_SDC)"; exit 1; }
+grade-power: fast-period $(call fix_final,smg_fix)/$(TOP).def
 	@mkdir -p $(GRADE_POWER_DIR)
 	signoff run signoff/smg_fix.toml --only power --out $(GRADE_POWER_DIR)/signoff > $(GRADE_POWER_DIR)/signoff.log 2>&1 \
 	    || { cat $(GRADE_POWER_DIR)/signoff.log; exit 1; }

@@ -271,6 +271,7 @@ module smg_tb;
   bit          host_busy = 1'b0;
   bit          host_open = 1'b0;
   bit          host_we = 1'b0;
+  int          longest_access = 0;        // clk_core cycles, longest request since cleared
 
   logic [31:0] pending_code [16];
   logic [31:0] pending_config = '0;
@@ -684,8 +685,10 @@ module smg_tb;
   task automatic cfg_access(input bit we, input logic [5:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
     int waited;
+    int start_slot;
     done  = 1'b0;
     rdata = '0;
+    start_slot = slot;
     `CHECK(!host_busy, ("bench: two register requests at once"))
     host_busy = 1'b1;
     @(cfg_slot_done);
@@ -747,6 +750,8 @@ module smg_tb;
     host_open = 1'b0;
     host_busy = 1'b0;
     done      = 1'b1;
+    if (slot - start_slot > longest_access)
+      longest_access = slot - start_slot;
   endtask
 
   task automatic cfg_write(logic [5:0] addr, logic [31:0] wdata);
@@ -1134,6 +1139,7 @@ module smg_tb;
   int commits_in_gram = 0;
   int commits_in_readout = 0;
   int commit_slots[$];
+  event loop_resume;
 
   // Phases of the sets in flight when a commit completes
   function automatic void note_commit_phase();
@@ -1148,11 +1154,15 @@ module smg_tb;
       commits_in_readout++;
   endfunction
 
+  // A commit follows every second register access, writing a code and CONFIG
+  // in turn. Three accesses take more than 60 cycles at the faster clk_core,
+  // which would let a publication pass with no commit in the 60 cycles before it.
   task automatic commit_loop();
+    bit code_turn = 1'b1;
     while (loop_run) begin
       if (loop_pause) begin
         loop_idle = 1'b1;
-        @(cfg_slot_done);
+        @(loop_resume);
         continue;
       end
       loop_idle = 1'b0;
@@ -1160,8 +1170,11 @@ module smg_tb;
       note_commit_phase();
       if (loop_pause)
         continue;
-      cfg_write(6'(content_range(0, 15)), content_rand());
-      cfg_write(ADDR_CONFIG, config_word(content_range(4, 16), content_range(0, 7), content_range(4, 12)));
+      if (code_turn)
+        cfg_write(6'(content_range(0, 15)), content_rand());
+      else
+        cfg_write(ADDR_CONFIG, config_word(content_range(4, 16), content_range(0, 7), content_range(4, 12)));
+      code_turn = !code_turn;
     end
     loop_idle = 1'b1;
   endtask
@@ -1173,10 +1186,20 @@ module smg_tb;
     core_cycles(10);
   endtask
 
+  // Cycles from a set's first tap to the start of a commit that must complete
+  // during its taps. A write as long as the longest seen then sits midway
+  // between the set's configuration copy and its 32nd tap, so the lead
+  // follows the clock ratio.
+  function automatic int commit_lead();
+    return longest_access < set_taps - 3 ? (set_taps - 1 - longest_access) / 2 : 1;
+  endfunction
+
   task automatic test_commit_phases();
     smg_config_t cfg_x;
     smg_config_t cfg_y;
     int          first;
+    int          lead;
+    int          start_slot;
     int          accepted_before;
     int          drain_commits;
     set_engine(1'b1, READ_BLOCKS, 10, 100, 250, 1'b0);
@@ -1186,15 +1209,21 @@ module smg_tb;
     cfg_x = random_config(16, 3, 7);
     cfg_y = random_config(6, 2, 8);
     configure(cfg_x);
+    longest_access = 0;
     write_pending(cfg_y);
     core_cycles(10);
     first = first_taps;
     push_set(random_taps());
     push_set(random_taps());
     wait_first_taps(first + 1);
-    core_cycles(10);
+    lead = commit_lead();
+    $display("register writes to Y took up to %0d cycles, so the commit starts %0d cycles after the first tap of A",
+             longest_access, lead);
+    core_cycles(lead);
+    start_slot = slot;
     commit();
     note_commit_phase();
+    $display("commit of Y took %0d cycles and completed at tap %0d of A", slot - start_slot, est_index);
     `CHECK(first_taps == first + 1 && est_index > 0 && est_index < 32,
            ("bench: commit of Y did not complete during the taps of A (tap %0d)", est_index))
     wait_first_taps(first + 2);
@@ -1217,8 +1246,9 @@ module smg_tb;
       first = first_taps;
       push_set(random_taps());
       wait_first_taps(first + 1);
-      core_cycles(10);
+      core_cycles(commit_lead());
       loop_pause = 1'b0;
+      -> loop_resume;
       wait_build_ends(accepted_before + i + 1);
     end
     wait_published(5);

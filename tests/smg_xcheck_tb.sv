@@ -1,7 +1,7 @@
 module smg_xcheck_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   // PORTS
 
@@ -58,11 +58,28 @@ module smg_xcheck_tb;
   );
 
   // CLOCKS
+  // clk_core's period comes from +period_ns as in the testbench, with the
+  // same edge grid, so that the two clocks never share a time step.
 
-  always #6.1035 clk_core = ~clk_core;
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
 
   initial begin
-    #3.7;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.207;
+    core_high_ns = $floor(period_ns * 1000.0 + 0.5) / 2000.0;
+    core_low_ns  = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
+    forever begin
+      #(core_low_ns);
+      clk_core = 1'b1;
+      #(core_high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7002;
     forever #12.5 clk_cfg = ~clk_cfg;
   end
 

@@ -12,7 +12,7 @@
    logic [31:0] seen_word [1024];      // last data read of each address of the held set
  
    bit          pipe_valid     [8];
-@@ -351,6 +356,10 @@
+@@ -352,6 +357,10 @@
      held         = 1'b0;
      prev_ready   = 1'b0;
      release_slot = -10;
@@ -23,7 +23,7 @@
      for (int i = 0; i < 8; i++) begin
        pipe_valid[i]     = 1'b0;
        pipe_alt_valid[i] = 1'b0;
-@@ -505,6 +514,7 @@
+@@ -506,6 +515,7 @@
      int          next;
      logic [31:0] expected;
      bit          match;
@@ -31,7 +31,7 @@
      port_cmd_t   cmd;
  
      // Read data
-@@ -535,7 +545,8 @@
+@@ -536,7 +546,8 @@
        `CHECK(0, ("rd_set_ready fell at edge %0d without a release or a core reset", slot))
        held = 1'b0;
      end
@@ -41,7 +41,7 @@
        sets_published++;
        rise_slots.push_back(slot);
        if (expected_q.size() == 0) begin
-@@ -551,6 +562,14 @@
+@@ -552,6 +563,14 @@
            pipe_alt_valid[next] = 1'b1;
            pipe_alt[next]       = read_word(held_set, pipe_addr[next]);
          end
@@ -56,7 +56,7 @@
          if (engine_auto)
            build_read_list();
        end
-@@ -558,6 +577,13 @@
+@@ -559,6 +578,13 @@
        `CHECK(obs_set_codes === 5'(held_set.count), ("rd_set_codes changed at edge %0d while a set is held", slot))
      prev_ready = obs_set_ready === 1'b1;
  
@@ -70,7 +70,7 @@
      // This slot's command
      cmd = '{read: 1'b0, addr: 10'(timing_rand()), release_set: 1'b0};
      if (cmd_q.size() != 0)
-@@ -576,6 +602,9 @@
+@@ -577,6 +603,9 @@
        pipe_slot[next]      = slot;
        pipe_word[next]      = held ? read_word(held_set, cmd.addr) : 32'h0;
      end
@@ -80,7 +80,7 @@
      if (cmd.release_set) begin
        if (held) begin
          release_slot   = slot;
-@@ -626,6 +655,15 @@
+@@ -627,6 +656,15 @@
    always @(negedge rst_core_n)
      core_fall_edges = 0;
  
@@ -96,7 +96,7 @@
    // A request that the core carried out just before a core reset may
    // complete within the first two clk_cfg edges after the fall, so the
    // block on cfg_ack is checked from the third edge until the second edge
-@@ -704,6 +742,8 @@
+@@ -707,6 +745,8 @@
        if (count_valid(int'(pending_config[4:0])))
          config_may_be_valid = 1'b1;
      end
@@ -105,7 +105,7 @@
      -> host_raised;
  
      waited = 0;
-@@ -726,6 +766,9 @@
+@@ -729,6 +769,9 @@
      end
  
      rdata = obs_cfg_rdata;
@@ -115,7 +115,7 @@
      register_effect(we, addr, wdata);
      commit_open = 1'b0;
      cfg_req   = 1'b0;
-@@ -1856,6 +1899,171 @@
+@@ -1886,6 +1929,171 @@
      test_build_reset(1'b1);
    endtask
  
@@ -287,7 +287,7 @@
    // MAIN
  
    initial begin
-@@ -1888,6 +2096,8 @@
+@@ -1918,6 +2126,8 @@
        "core_reset": begin
          test_core_reset();
          test_build_reset();
