@@ -1,7 +1,7 @@
 # SIMULATION
-# bench runs every bench run in Poppy, bench-verilator the same in Verilator,
-# bench-lanes the workload at LANES = 6 and 7, xcheck the four-state reset check, and scan-shift the shift through
-# every scan chain of the routed netlist.
+# bench runs every bench run in Poppy, bench-verilator the same in Verilator, bench-fast the same in Verilator at the
+# faster grade's clk_core period, bench-lanes the workload at LANES = 6 and 7, xcheck the four-state reset check, and
+# scan-shift the shift through every scan chain of the routed netlist.
 
 SIM_BUILD ?= build/tb
 SIM_JOBS ?= 3
@@ -36,7 +36,7 @@ VERILATOR_BUILD = $(VERILATOR) --binary --timing -Wno-fatal --timescale $(SIM_TI
 # Without the raised limit a Verilator run stops at its first $error, before the bench prints its verdict.
 VERILATOR_RUN_ARGS := +verilator+error+limit+100
 
-.PHONY: bench bench-verilator bench-lanes xcheck scan-shift
+.PHONY: bench bench-verilator bench-fast bench-lanes xcheck scan-shift
 
 # RUN LIST
 $(SIM_RUN_LIST): $(SIM_DESIGN)
@@ -88,6 +88,14 @@ bench-verilator: $(SIM_RUN_LIST) $(SIM_BUILD)/verilator/$(SIM_BENCH_TOP)
 	@mkdir -p $(SIM_BUILD)/verilator/logs
 	@$(call sim_runs,$(SIM_BUILD)/verilator/logs,$(SIM_BUILD)/verilator/$(SIM_BENCH_TOP) $(VERILATOR_RUN_ARGS))
 
+# FASTER GRADE
+# The same build, run at the faster grade's clk_core period, which the Makefile reads from the grade's constraints.
+bench-fast: SIM_PERIOD = $(FAST_PERIOD)
+bench-fast: fast-period $(SIM_RUN_LIST) $(SIM_BUILD)/verilator/$(SIM_BENCH_TOP)
+	@echo "bench-fast: clk_core at $(FAST_PERIOD) ns from $(FAST_SDC)"
+	@mkdir -p $(SIM_BUILD)/verilator/fast
+	@$(call sim_runs,$(SIM_BUILD)/verilator/fast,$(SIM_BUILD)/verilator/$(SIM_BENCH_TOP) $(VERILATOR_RUN_ARGS))
+
 # LANES
 # The workload at each lane count, built through the macro that rtl/smg_defines.svh reads.
 bench-lanes:
@@ -115,11 +123,11 @@ SIM_XCHECK_BAD := tests/cases/xcheck_unreset_output.sv
 
 xcheck:
 	@mkdir -p $(SIM_BUILD)/xcheck
-	@$(POPPY_SIM) $(SIM_KIT_MODELS) $(SIM_RTL_FILES) $(SIM_XCHECK_TB) --top smg_xcheck_tb \
+	@$(POPPY_SIM) $(SIM_KIT_MODELS) $(SIM_RTL_FILES) $(SIM_XCHECK_TB) --top smg_xcheck_tb +period_ns=$(SIM_PERIOD) \
 	    < /dev/null > $(SIM_BUILD)/xcheck/design.log 2>&1; status=$$?; \
 	last=$$(grep -v -E -e '^poppy:' -e '$(SIM_QUIET)' $(SIM_BUILD)/xcheck/design.log | tail -n 1); \
 	echo "design: $$last (exit $$status)"; \
-	$(POPPY_SIM) $(SIM_XCHECK_BAD) $(SIM_XCHECK_TB) --top smg_xcheck_tb \
+	$(POPPY_SIM) $(SIM_XCHECK_BAD) $(SIM_XCHECK_TB) --top smg_xcheck_tb +period_ns=$(SIM_PERIOD) \
 	    < /dev/null > $(SIM_BUILD)/xcheck/bad_case.log 2>&1; \
 	bad_last=$$(grep -v -E '^poppy:' $(SIM_BUILD)/xcheck/bad_case.log | tail -n 1); \
 	echo "case without output reset: $$bad_last"; \
