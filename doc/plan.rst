@@ -1206,18 +1206,18 @@ that brings it within budget. Logic and budget are in ns.
        asynchronous input's and stays at 10.0 ns.
 
 Every class above also gains from the repair, which runs against the faster
-grade's constraints from placement on. The macros and the pins stay where they are. The classes
-that miss lie inside the lane band and the builder, and the wires of their
-worst paths take 0.03 to 0.06 ns, so no macro or pin move would shorten
-them.
+grade's constraints from placement on. The macros and the pins stay where
+they are. The classes that miss lie inside the lane band and the builder,
+and the wires of their worst paths take 0.03 to 0.06 ns, so no macro or pin
+move would shorten them.
 
 Synthesis at 10.172 ns (run 025, not placed) gave 34,612 cells against
 33,238 (+1,374) and 4,378 um2 more cell area (+1.2% of the logic), and its
 own estimate met every path, with the accumulator loop as the limit at
 0.000 ns. So the loop's registered selects are part of the plan from the
-start, and the copies above are added in the RTL. Synthesis reads the
-faster grade's constraints; the slower grade then meets with the same
-netlist.
+start, and the copies above are added in the RTL. Synthesis and the flow
+read the faster grade's constraints, and the slower grade meets with the
+same netlist.
 
 Ports
 ~~~~~
@@ -1266,10 +1266,9 @@ A launch 0.2 ns after the mean instead of before would leave -0.055 ns. So
 the new base's RTL gives rd_set_ready a register of its own for the pin,
 loaded at the same edge from the same value, so that it drives only the
 output buffer and the next scan flop, as rd_data's and rd_set_codes'
-registers already do; no latency changes. The revision may not
-touch the tree, so the base's tree and this register decide the margin,
-and the north outputs must keep at least 0.3 ns at 10.172 ns in the
-revision.
+registers already do. No latency changes. The revision may not touch the
+tree, so the base's tree and this register decide the margin, and the north
+outputs must keep at least 0.3 ns at 10.172 ns in the revision.
 
 The register port runs on clk_cfg, which does not change.
 
@@ -1337,8 +1336,9 @@ Resets, accesses after a reset and shift
 A core reset in mid-traffic and an access in the first cycle after each
 reset ends are timed as before: the reset synchronizers and the register
 bridge's handshake count clk_core edges, not time, and the testbench runs
-them at both periods (run 024). The shift mode keeps its 40 ns clocks and
-its constraints at both grades.
+them at both periods (run 024). The shift mode keeps its 40 ns clocks at
+both grades. It shares the crossing bounds of 9.0 ns (Stage budgets), and
+keeps +2.07 ns setup and +0.101 ns hold with them.
 
 Sign-off
 ~~~~~~~~
