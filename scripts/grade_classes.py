@@ -78,7 +78,7 @@ def cell_kind(cell):
     return re.sub(r"_\d+$", "", kind)
 
 
-def split(check, period):
+def split(check):
     """Where the time goes on one path: a list of (part, ns) and the cell kinds on the data path."""
     source_clock = check.get("source_clock_path", [])
     data = check["source_path"]
@@ -88,7 +88,7 @@ def split(check, period):
     kinds = defaultdict(lambda: [0, 0.0])
     wires = 0.0
     previous = None
-    for index, point in enumerate(data):
+    for point in data:
         if previous is None:
             if is_port(point["pin"]) and not source_clock:
                 parts.append(("input delay and its clock", point["arrival"] * NS))
@@ -145,7 +145,6 @@ def main():
             sys.exit(f"grade_classes: unparsed path to {check.get('endpoint')}")
         classes[classify(check)].append(check)
 
-    worst_overall = min((check["slack"] for check in checks), default=None)
     negative = sum(check["slack"] for check in checks if check["slack"] < 0) * NS
     # The report holds every endpoint below the limit, so its negative sum must be the timer's own.
     if abs(negative - float(summary["total_negative_slack_ns"])) > 0.01:
@@ -169,7 +168,7 @@ def main():
         out.write(f"{check_name} at the {summary['corner']} corner, clk_core {period:g} ns\n")
         out.write(f"worst slack {summary['worst_slack_ns']} ns, total negative slack "
                   f"{summary['total_negative_slack_ns']} ns\n")
-        if worst_overall is not None:
+        if checks:
             out.write(f"{len(checks)} endpoints below the report's limit, "
                       f"{sum(1 for check in checks if check['slack'] < 0)} of them failing\n")
         out.write("\n")
@@ -177,7 +176,7 @@ def main():
         for slack, name, members, worst, failing in rows:
             out.write(f"{name:32} {slack * NS:9.3f} {sum(failing):9.3f} {len(failing):8d} {len(members):7d}\n")
         for slack, name, members, worst, failing in rows:
-            parts, kinds, capture = split(worst, period)
+            parts, kinds, capture = split(worst)
             out.write(f"\n{name}: {worst['startpoint']} to {worst['endpoint']}, slack {slack * NS:.3f} ns\n")
             for part, value in parts:
                 out.write(f"  {part:28} {value:7.3f}\n")
