@@ -395,6 +395,27 @@ empty file and one with two:
    fast-period: no single clk_core period in /tmp/work/two.sdc
    make: *** [Makefile:315: fast-period] Error 1
 
+Sign-off's function checks
+--------------------------
+
+With the changed testbench, ``signoff run signoff/NAME.toml --only
+design,bench,gatesim,coverage,mutants --out build/func/NAME`` on all four
+configurations, two at a time, at 0e42aed with the layouts unchanged. Each
+ended in SIGNOFF PARTIAL with every check run passing:
+
+.. code-block:: text
+
+   smg          design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24
+   smg_eco      design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24
+   smg_fix      design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24
+   smg_eco_fix  design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24
+
+   mutants: 93.333 % (at least 85), 28 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+
+The draw catches as many as before, with the same four survivors (README).
+Sign-off's bench runs at design.json's 12.207 ns; no configuration runs it
+at 10.172 ns yet (plan, Speed grades, Sign-off).
+
 Commands
 --------
 
@@ -425,7 +446,7 @@ built Verilator benches and the simulator on commit_phases alone with
 Not run
 -------
 
-- Sign-off at either period, so its mutant draw has not seen the new bench.
+- Sign-off's checks at 10.172 ns, which need a configuration of their own.
   The faults above were run by hand on commit_phases alone.
 - The I/O revisions' netlists (smg_eco, smg_eco_fix) in the clock activity
   test at 10.172 ns, and the scan shift, whose clocks do not change with the
