@@ -23,7 +23,7 @@ GRADE_LIMIT_slow := $(GRADE_SETUP_LIMIT)
 GRADE_LIMIT_fast := $(GRADE_HOLD_LIMIT)
 grade_sdc = $(GRADE_DIR)/$(1)/constraints/$(if $(filter func_fast,$(2)),smg_func_fast.sdc,$(if $(filter func_released,$(2)),smg_func.sdc,smg_shift.sdc))
 
-.PHONY: grade-timing grade-power grade-synth grade-bad-inputs
+.PHONY: grade-timing grade-power grade-synth grade-bad-inputs grade-picture
 
 grade-timing: $(foreach revision,$(GRADE_REVISIONS),$(foreach run,$(GRADE_RUNS),$(GRADE_DIR)/$(revision)/$(run)/classes.txt))
 	@{ printf '%-12s %-14s %-5s %9s %9s %10s %8s\n' revision run corner period worst TNS failing; \
@@ -107,3 +107,14 @@ grade-bad-inputs: $(GRADE_CASE_RUN)/classes.txt
 	$(call expect_failure,grade_paths_dropped,python3 scripts/grade_classes.py $(CASES_DIR)/grade_paths_dropped/paths.json \
 	    --summary $(GRADE_CASE_RUN)/summary.txt --out $(CASES_DIR)/grade_paths_dropped/classes.txt \
 	    --endpoints $(CASES_DIR)/grade_paths_dropped/endpoints.csv,is not the timer)
+
+# PICTURE
+# The base's registers that fail setup at the faster grade, beside the macros.
+GRADE_PICTURE := $(GRADE_DIR)/smg_fix/func_fast_failing.png
+
+grade-picture: $(GRADE_PICTURE)
+
+$(GRADE_PICTURE): $(GRADE_DIR)/smg_fix/func_fast.slow/classes.txt flow/grade_picture.tcl
+	DEF=$(GRADE_DEF_smg_fix) ENDPOINTS=$(GRADE_DIR)/smg_fix/func_fast.slow/endpoints.csv IMAGE=$@ \
+	    $(call run_openroad,flow/grade_picture.tcl,$(GRADE_DIR)/smg_fix/picture.log) || { tail -5 $(GRADE_DIR)/smg_fix/picture.log; exit 1; }
+	@grep '^grade_picture' $(GRADE_DIR)/smg_fix/picture.log

@@ -10,7 +10,8 @@ that period, to find what the grade needs before any layout is made for it
 What was run
 ------------
 
-``make grade-timing grade-power grade-synth grade-bad-inputs`` at 9b84df7:
+``make grade-timing grade-power grade-synth grade-bad-inputs`` at 9b84df7,
+and ``make grade-picture``:
 
 - sign-off's timing group, ``signoff run signoff/REVISION.toml --only slack``
   with its own --out, on each revision at the released period, for its
@@ -69,6 +70,15 @@ Results
    smg_fix      shift          slow     40.000     3.073      0.000        0
    smg_fix      shift          fast     40.000     0.101      0.000        0
    smg_eco_fix  func_fast      slow     10.172    -1.708   -478.526      650
+
+.. image:: 025_faster_grade_timing.png
+   :width: 600
+
+The picture, written by ``make grade-picture`` (flow/grade_picture.tcl) from
+this run's endpoint list and copied here, shows the base's 650 registers
+that fail setup at 10.172 ns beside the eight SRAMs: the lanes in the band
+between the output buffers and the banks, and the builder south of the
+banks.
 
 The I/O revision's other five rows equal the base's. At 10.172 ns 650
 endpoints fail setup, all of them in four classes of the lanes and the
