@@ -276,6 +276,21 @@ path met and the accumulator loop as the limit, where a control register
 (acc_valid) drives 41 loads through one inverter. This netlist was not
 placed; it only sizes the plan's figures.
 
+Release 1.4 unchanged
+---------------------
+
+The faster grade's constraints are read by no stage, and SDC_FILES names
+the three released files, so ``make`` finds every stage up to date. A clean
+clone of 2eb7a66 built by .ci/run (15 of 15 steps passed, 29 min) gave the
+same DEFs as the released build, byte for byte:
+
+.. code-block:: text
+
+   08476c6f66f29eb6...  build/flow/final/smg.def
+   b3cf533392b90cd9...  build/eco/final/smg.def
+   06b72d39a4c7eee2...  build/fix/smg_fix/final/smg.def
+   bc267b3cb4352706...  build/fix/smg_eco_fix/final/smg.def
+
 Bad inputs
 ----------
 
