@@ -46,7 +46,7 @@ $(GRADE_DIR)/$(1)/constraints/.copied: constraints/smg_common.sdc $(GRADE_FUNC_$
 	@touch $$@
 
 # Sign-off's slack at the released period, and its extraction.
-$(GRADE_DIR)/$(1)/signoff.log: $(call fix_final,$(1))/$(TOP).def
+$(GRADE_DIR)/$(1)/signoff.log: $(call fix_final,$(1))/$(TOP).def signoff/$(1).toml
 	@mkdir -p $$(@D)
 	signoff run signoff/$(1).toml --only slack --out $(GRADE_DIR)/$(1)/signoff > $$@.new 2>&1 || { cat $$@.new; exit 1; }
 	@grep -E '^(PASS|FAIL) +slack|^figures' $$@.new
@@ -73,13 +73,16 @@ $(foreach revision,$(GRADE_REVISIONS),$(eval $(call grade_revision,$(revision)))
 # and switching power scaled to the faster grade's clock rate. The SRAMs keep their assumed power.
 GRADE_POWER_DIR := $(GRADE_DIR)/smg_fix/power
 
-grade-power: fast-period $(call fix_final,smg_fix)/$(TOP).def
+grade-power: fast-period $(GRADE_POWER_DIR)/signoff/power/instances.tsv
+	python3 scripts/power_classes.py $(GRADE_POWER_DIR)/signoff/power/instances.tsv --period-ns $(SIM_PERIOD) \
+	    --at-period-ns $(FAST_PERIOD) | tee $(GRADE_POWER_DIR)/classes.txt
+
+$(GRADE_POWER_DIR)/signoff/power/instances.tsv: $(call fix_final,smg_fix)/$(TOP).def signoff/smg_fix.toml
 	@mkdir -p $(GRADE_POWER_DIR)
 	signoff run signoff/smg_fix.toml --only power --out $(GRADE_POWER_DIR)/signoff > $(GRADE_POWER_DIR)/signoff.log 2>&1 \
 	    || { cat $(GRADE_POWER_DIR)/signoff.log; exit 1; }
 	@grep -E '^(PASS|FAIL) +power|^figures' $(GRADE_POWER_DIR)/signoff.log
-	python3 scripts/power_classes.py $(GRADE_POWER_DIR)/signoff/power/instances.tsv --period-ns $(SIM_PERIOD) \
-	    --at-period-ns $(FAST_PERIOD) | tee $(GRADE_POWER_DIR)/classes.txt
+	@test -f $@ || { echo "grade-power: sign-off wrote no $@"; exit 1; }
 
 # SYNTHESIS TRIAL
 # The RTL synthesized against the faster grade's constraints, for the plan's figures. No stage reads this netlist.
@@ -91,11 +94,11 @@ grade-synth:
 	@grep -m 1 '^Path from' $(GRADE_SYNTH_DIR)/estimate.txt
 
 # BAD INPUTS
-# The timing must stop on an extraction that lacks a loaded net, and the class report on paths that do not add up to
-# the timer's total.
+# The timing must stop on an extraction that lacks a loaded net, the class report on paths that do not add up to
+# the timer's total, and the power classes on a row whose parts do not add up to its total.
 GRADE_CASE_RUN := $(GRADE_DIR)/smg_fix/func_fast.slow
 
-grade-bad-inputs: $(GRADE_CASE_RUN)/classes.txt
+grade-bad-inputs: $(GRADE_CASE_RUN)/classes.txt $(GRADE_POWER_DIR)/signoff/power/instances.tsv
 	@mkdir -p $(CASES_DIR)/grade_spef_net_removed $(CASES_DIR)/grade_paths_dropped
 	awk -v net=rd_set_ready -f tests/cases/grade_spef_net_removed.awk $(GRADE_DIR)/smg_fix/signoff/parasitics/ss_100C_1v60.spef \
 	    > $(CASES_DIR)/grade_spef_net_removed/ss_100C_1v60.spef
@@ -107,6 +110,11 @@ grade-bad-inputs: $(GRADE_CASE_RUN)/classes.txt
 	$(call expect_failure,grade_paths_dropped,python3 scripts/grade_classes.py $(CASES_DIR)/grade_paths_dropped/paths.json \
 	    --summary $(GRADE_CASE_RUN)/summary.txt --out $(CASES_DIR)/grade_paths_dropped/classes.txt \
 	    --endpoints $(CASES_DIR)/grade_paths_dropped/endpoints.csv,is not the timer)
+	@mkdir -p $(CASES_DIR)/power_parts_unequal
+	awk -f tests/cases/power_parts_unequal.awk $(GRADE_POWER_DIR)/signoff/power/instances.tsv \
+	    > $(CASES_DIR)/power_parts_unequal/instances.tsv
+	$(call expect_failure,power_parts_unequal,python3 scripts/power_classes.py $(CASES_DIR)/power_parts_unequal/instances.tsv \
+	    --period-ns $(SIM_PERIOD) --at-period-ns $(FAST_PERIOD),parts do not add up)
 
 # PICTURE
 # The base's registers that fail setup at the faster grade, beside the macros.

@@ -294,15 +294,17 @@ same DEFs as the released build, byte for byte:
 Bad inputs
 ----------
 
-Both fail as they must (``make grade-bad-inputs``):
+All three fail as they must (``make grade-bad-inputs``):
 
 .. code-block:: text
 
    Error: grade_timing.tcl, 60 grade_timing: 1 loaded nets have no parasitics, such as output149/X
    grade_classes: the paths' negative slack -476.822 ns is not the timer's -478.526 ns
+   power_classes: parts do not add up to the total: {'instance': 'ANTENNA_1', ...
 
 The first reads an extraction with the rd_set_ready net taken out, the
-second a path list without its worst path.
+second a path list without its worst path, and the third a power table
+whose first row's total was changed.
 
 Not run
 -------
