@@ -11,7 +11,8 @@ file mkdir $out
 
 # LIBRARIES AND PARASITICS
 # Sign-off's own extraction of the same layout is read, so that slack here is the slack sign-off reports at the period
-# it was run at. A net left without parasitics means the extraction belongs to another layout.
+# it was run at. A loaded net without parasitics stops the run; an extraction of another layout with the same nets
+# would pass, so the make rule ties the extraction to this DEF.
 if {$corner eq "slow"} {
     read_liberty $::env(LIB_SLOW)
     set path_delay max
