@@ -104,6 +104,7 @@ module smg #(
   logic        set_done;
   logic [4:0]  set_count;
   logic        set_held;
+  logic        unheld_access;
   logic        pair_free;
   logic        busy;
   logic [1:0]  lag0_en;
@@ -178,6 +179,7 @@ module smg #(
     .cfg_out_shift  (cfg_out_shift),
     .busy           (busy),
     .set_held       (set_held),
+    .unheld_access  (unheld_access),
     .set_done       (set_done),
     .set_discarded  (set_discarded)
   );
@@ -403,6 +405,7 @@ module smg #(
     .set_done     (set_done),
     .set_count    (set_count),
     .set_held     (set_held),
+    .unheld_access (unheld_access),
     .lag0_en      (lag0_en),
     .lag0_we      (lag0_we),
     .lag0_addr0   (lag0_addr0),

@@ -17,6 +17,7 @@ module smg_read_port (
   input  logic        set_done,
   input  logic [4:0]  set_count,
   output logic        set_held,
+  output logic        unheld_access,
   output logic [1:0]  lag0_en,
   output logic [1:0]  lag0_we,
   output logic [8:0]  lag0_addr0,
@@ -43,6 +44,7 @@ module smg_read_port (
   logic [1:0][4:0] pair_count;
   logic            release_set;
   logic            publish;
+  logic            ready_next;
   logic [1:0]      block;
   logic [3:0]      row;
   logic [3:0]      col;
@@ -133,6 +135,20 @@ module smg_read_port (
   end
 
   assign set_held = rd_set_ready;
+
+  // UNHELD ACCESS
+  // A read or release acts only if a set is held after the edge that samples
+  // it, so the flag sets at that edge from rd_set_ready's next value, and
+  // holds until the next core reset.
+  assign ready_next = ~release_set & (publish | rd_set_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unheld_access <= 1'b0;
+    end else if ((rd_en | rd_release) & ~ready_next) begin
+      unheld_access <= 1'b1;
+    end
+  end
 
   // READ ADDRESS
   assign block = addr_pin[9:8];

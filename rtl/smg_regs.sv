@@ -16,6 +16,7 @@ module smg_regs (
   output logic [3:0]   cfg_out_shift,
   input  logic         busy,
   input  logic         set_held,
+  input  logic         unheld_access,
   input  logic         set_done,
   input  logic         set_discarded
 );
@@ -170,7 +171,7 @@ module smg_regs (
     end else if (addr_hold == ADDR_CONFIG) begin
       read_value = {12'd0, pending_out_shift, 5'd0, pending_resp_shift, 3'd0, pending_count};
     end else if (addr_hold == ADDR_STATUS) begin
-      read_value = {8'd0, sets_discarded_count, sets_done_count, 4'd0, set_held, busy, commit_rejected, cfg_valid};
+      read_value = {8'd0, sets_discarded_count, sets_done_count, 3'd0, unheld_access, set_held, busy, commit_rejected, cfg_valid};
     end
   end
 

@@ -1,4 +1,4 @@
-include = "signoff/smg.limits.toml"
+include = "signoff/smg_eco.limits.toml"
 design = "design.json"
 patience = 3
 
