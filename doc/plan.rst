@@ -271,14 +271,35 @@ Only these signals cross between the clocks:
 
 - the bridge's request level, into a two-flop synchronizer in clk_core,
 - the bridge's held write enable, address and write data (flops with no
-  reset, loaded only while no request is open), sampled in clk_core one cycle
+  reset, loaded only when a request starts), sampled in clk_core one cycle
   after the synchronized request rises,
 - the core's acknowledge level, into a two-flop synchronizer in clk_cfg,
 - the core's read-data hold register (no reset), sampled by the bridge on the
   registered completion,
-- rst_core_n, into a two-flop synchronizer in clk_cfg whose output is the
-  core-in-reset flag. The flag blocks a new completion. It has no asynchronous
-  effect on clk_cfg logic, so a completion that is already registered finishes.
+- the core's ready level, into a two-flop synchronizer in clk_cfg whose output
+  is the core-in-reset flag, and the bridge's answer to it (reset_seen), into
+  a two-flop synchronizer in clk_core.
+
+A core reset clears the core's ready level. The bridge then withdraws any
+open request without completing it and raises reset_seen, and holds its
+request level low while the flag shows the core not ready. The core raises
+its ready level again only when it samples reset_seen high with the request
+level low, and until then neither acknowledges nor carries out a request. So
+the core never takes a request level from before its reset as a new request,
+and the bridge completes nothing from the third clk_cfg edge after the fall
+until the core is ready again. A request that the core carried out before the reset
+completes at the first two clk_cfg edges after the fall, from the flag's
+synchronizer delay, or is withdrawn and carried out once more. This holds for
+any reset length and clock ratio, since the ready level stays low until the
+bridge has answered.
+
+The bridge's own reset clears its synchronizers, and the flag then reads the
+core not ready until both have sampled the core again, so a new request does
+not start on the cleared acknowledge copy. A request that the core has
+already sampled before the bridge's reset can still be in its synchronizer,
+and with a slow clk_core it can be carried out after the bridge has started
+the next one. The interface specification therefore holds rst_cfg_n low for
+four clk_core periods, which lets the core drop the old request first.
 
 Clock gates (smg_clock_gate, a latch-based kit gate with a test enable tied to
 scan_en) gate the wide registers that load rarely: the tap store (one gate a

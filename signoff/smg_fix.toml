@@ -53,7 +53,7 @@ reason = "request and acknowledge levels of the register handshake, each into a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.we_hold", "u_cfg_bridge.addr_hold", "u_cfg_bridge.wdata_hold"]
-reason = "held write enable, address and data, loaded only while no request is open and read in clk_core once the synchronized request is seen"
+reason = "held write enable, address and data, loaded only when a request starts, which waits until the acknowledge of the last request is seen low, and read in clk_core only once the synchronized request is seen; a register port reset held low for the interface specification's four clk_core periods leaves no older request in the core at the first start"
 
 [[crossing]]
 scheme = "qualified"
