@@ -27,8 +27,6 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-set setup_before [worst_slack -max -corner slow]
-set hold_before [worst_slack -min -corner fast]
 global_route -start_incremental
 
 # TAP AND SPOKE SIZES
@@ -143,7 +141,12 @@ puts [format "route: leaf drivers' outputs from %.3f to %.3f ns" $earliest $late
 foreach inst $tree_cells { set_dont_touch [$inst getName] }
 
 # REPAIRS
+# Setup and hold are decided on slack measured here, after the tree's cells have been sized, since the sizing moves
+# the leaf drivers' arrivals.
 repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -global_routing
+set setup_before [worst_slack -max -corner slow]
+set hold_before [worst_slack -min -corner fast]
 if {$setup_before < 0} { repair_timing -setup {*}$repair_options }
 if {$hold_before < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
