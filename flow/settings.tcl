@@ -119,7 +119,7 @@ set spare_window_rows 3
 set spare_search 300.0
 set spare_reach 400.0
 # The spread that the reach gives on this placement.
-set spare_cluster_count 35
+set spare_cluster_count 36
 
 # CLOCK TREE
 # The clk_core trunk runs from the pin along the south band and up the middle bank channel to four hub buffers, with a
