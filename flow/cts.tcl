@@ -232,9 +232,16 @@ foreach inst [$block getInsts] {
 }
 
 # RESET SYNCHRONIZERS
+# The delay cell feeds the synchronizer's two flip-flops and the test-mode select, so that in shift mode the pin's
+# release reaches every register of the domain through it.
 foreach parent {u_cfg_reset_sync u_core_reset_sync} {
-    set pins [get_pins -quiet $parent.sync_*/RESET_B]
-    if {[llength $pins] != 2} { error "cts: $parent has [llength $pins] reset pins, expected two" }
+    set flops [get_pins -quiet $parent.sync_*/RESET_B]
+    if {[llength $flops] != 2} { error "cts: $parent has [llength $flops] reset pins, expected two" }
+    set pins [get_pins -of_objects [get_nets -of_objects [lindex $flops 0]] -filter "direction == input"]
+    set selects [lmap pin $pins { expr {[regexp {__mux2_} [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]} }]
+    if {[llength $pins] != 3 || [llength $selects] != 1} {
+        error "cts: the pin net of $parent has [llength $pins] loads, [llength $selects] of them a select, expected the two flip-flops and one select"
+    }
     set delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $pins -buffer_name ${parent}_delay -net_name ${parent}_delayed]
     set_dont_touch [get_name $delay]
 }

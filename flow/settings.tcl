@@ -178,9 +178,10 @@ set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 
 # TIMING REPAIR
 set hold_margin 0.15
-# The shift mode times the removal of the reset pins at the reset synchronizers' own flip-flops, which are fed
-# straight from the pin buffers, while their clocks come through the tree. A delay cell before them covers the
-# removal time (0.67 ns at the slow corner).
+# The shift mode times the removal of the reset pins at every register, while the clocks come through the tree. The
+# synchronizers' own flip-flops are fed straight from the pin buffers, and the registers beside the pins came out
+# 0.04 ns short through the test-mode select. A delay cell after each pin buffer covers the removal time (0.67 ns at
+# the slow corner).
 set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 # Limits on the late rising arrival at every register and SRAM clock pin of a domain, at the slow corner with derates.
 set max_insertion 3.5
