@@ -34,9 +34,9 @@ set_max_transition 1.5 [current_design]
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.req_level*/CLK] -to [get_pins *.u_req_sync.sync_meta*/D]
 set_false_path -hold -from [get_pins *.req_level*/CLK] -to [get_pins *.u_req_sync.sync_meta*/D]
 
-# Held write enable, address and data. They are loaded only when a request starts, which waits until the core is
-# ready and the acknowledge of the last request is seen low, and read in clk_core only once the synchronized request is
-# seen. After a register port reset that holds the interface specification's minimum, four clk_core periods, the core
+# Held write enable, address and data. They are loaded only when a request starts, which waits until the core reset
+# mark is seen clear and the acknowledge of the last request is seen low, and read in clk_core only once the
+# synchronized request is seen. After a register port reset that holds the interface specification's minimum, four clk_core periods, the core
 # has dropped any older request before the first start.
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins {*.we_hold*/CLK *.addr_hold*/CLK *.wdata_hold*/CLK}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_pins {*.we_hold*/CLK *.addr_hold*/CLK *.wdata_hold*/CLK}] -to [get_clocks clk_core]
@@ -45,11 +45,10 @@ set_false_path -hold -from [get_pins {*.we_hold*/CLK *.addr_hold*/CLK *.wdata_ho
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.ack_level*/CLK] -to [get_pins *.u_ack_sync.sync_meta*/D]
 set_false_path -hold -from [get_pins *.ack_level*/CLK] -to [get_pins *.u_ack_sync.sync_meta*/D]
 
-# Core ready level into the two-flop synchronizer in clk_cfg, and the register port's answer back into the core.
-set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.core_ready*/CLK] -to [get_pins *.u_ready_sync.sync_meta*/D]
-set_false_path -hold -from [get_pins *.core_ready*/CLK] -to [get_pins *.u_ready_sync.sync_meta*/D]
-set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.reset_seen*/CLK] -to [get_pins *.u_seen_sync.sync_meta*/D]
-set_false_path -hold -from [get_pins *.reset_seen*/CLK] -to [get_pins *.u_seen_sync.sync_meta*/D]
+# The register port's core reset mark into the two-flop synchronizer in clk_core. rst_core_n sets the mark at once,
+# a path that the reset pins' own bound covers.
+set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.reset_mark*/CLK] -to [get_pins *.u_mark_sync.sync_meta*/D]
+set_false_path -hold -from [get_pins *.reset_mark*/CLK] -to [get_pins *.u_mark_sync.sync_meta*/D]
 
 # Read data held by the core, without reset, until the bridge has seen the acknowledge and captured it.
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.rdata_hold*/CLK] -to [get_clocks clk_cfg]

@@ -53,8 +53,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_cloc
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_cfg]
 
 # RESETS
-# rst_core_n and rst_cfg_n assert asynchronously and are released through reset synchronizers. Each gets a zero delay
-# on its own clock only so that its endpoints count as constrained.
+# rst_core_n and rst_cfg_n assert asynchronously and are released through reset synchronizers; rst_core_n also sets the
+# register port's core reset mark in clk_cfg. Each gets a zero delay on its own clock only so that its endpoints count
+# as constrained.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 

@@ -232,15 +232,16 @@ foreach inst [$block getInsts] {
 }
 
 # RESET SYNCHRONIZERS
-# The delay cell feeds the synchronizer's two flip-flops and the test-mode select, so that in shift mode the pin's
-# release reaches every register of the domain through it.
-foreach parent {u_cfg_reset_sync u_core_reset_sync} {
+# The delay cell feeds every load of the pin: the synchronizer's two flip-flops, the test-mode select and, for the core
+# reset, the register port's core reset mark. So in shift mode the pin's release reaches every register through it.
+foreach {parent marks} {u_cfg_reset_sync 0 u_core_reset_sync 1} {
     set flops [get_pins -quiet $parent.sync_*/RESET_B]
     if {[llength $flops] != 2} { error "cts: $parent has [llength $flops] reset pins, expected two" }
     set pins [get_pins -of_objects [get_nets -of_objects [lindex $flops 0]] -filter "direction == input"]
     set selects [lmap pin $pins { expr {[regexp {__mux2_} [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]} }]
-    if {[llength $pins] != 3 || [llength $selects] != 1} {
-        error "cts: the pin net of $parent has [llength $pins] loads, [llength $selects] of them a select, expected the two flip-flops and one select"
+    set mark_pins [lmap pin $pins { expr {[regexp {reset_mark} [get_full_name $pin]] ? $pin : [continue]} }]
+    if {[llength $pins] != 3 + $marks || [llength $selects] != 1 || [llength $mark_pins] != $marks} {
+        error "cts: the pin net of $parent has [llength $pins] loads, [llength $selects] selects and [llength $mark_pins] marks"
     }
     set delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $pins -buffer_name ${parent}_delay -net_name ${parent}_delayed]
     set_dont_touch [get_name $delay]

@@ -40,8 +40,7 @@ module smg #(
   logic [5:0]   addr_hold;
   logic [31:0]  wdata_hold;
   logic         ack_level;
-  logic         reset_seen;
-  logic         core_ready;
+  logic         reset_mark;
   logic [31:0]  rdata_hold;
   logic         cfg_valid;
   logic [511:0] cfg_codes;
@@ -149,6 +148,7 @@ module smg #(
   smg_cfg_bridge u_cfg_bridge (
     .clk              (clk_cfg),
     .rst_n            (cfg_rst_n),
+    .core_reset_pin_n (rst_core_n),
     .cfg_req          (cfg_req),
     .cfg_we           (cfg_we),
     .cfg_addr         (cfg_addr),
@@ -159,9 +159,8 @@ module smg #(
     .we_hold          (we_hold),
     .addr_hold        (addr_hold),
     .wdata_hold       (wdata_hold),
-    .reset_seen       (reset_seen),
+    .reset_mark       (reset_mark),
     .ack_level        (ack_level),
-    .core_ready       (core_ready),
     .rdata_hold       (rdata_hold)
   );
 
@@ -170,12 +169,11 @@ module smg #(
     .rst_n          (core_rst_n),
     .test_enable    (scan_en),
     .req_level      (req_level),
-    .reset_seen     (reset_seen),
+    .reset_mark     (reset_mark),
     .we_hold        (we_hold),
     .addr_hold      (addr_hold),
     .wdata_hold     (wdata_hold),
     .ack_level      (ack_level),
-    .core_ready     (core_ready),
     .rdata_hold     (rdata_hold),
     .cfg_valid      (cfg_valid),
     .cfg_codes      (cfg_codes),

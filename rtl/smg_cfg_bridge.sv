@@ -2,6 +2,7 @@
 module smg_cfg_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_reset_pin_n,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [5:0]  cfg_addr,
@@ -12,9 +13,8 @@ module smg_cfg_bridge (
   output logic        we_hold,
   output logic [5:0]  addr_hold,
   output logic [31:0] wdata_hold,
-  output logic        reset_seen,
+  output logic        reset_mark,
   input  logic        ack_level,
-  input  logic        core_ready,
   input  logic [31:0] rdata_hold
 );
 
@@ -23,10 +23,12 @@ module smg_cfg_bridge (
   logic [5:0]  addr_pin;
   logic [31:0] wdata_pin;
   logic        ack_sync;
-  logic        core_active;    // the core's ready level, synchronized
+  logic        core_in_reset;  // the core-in-reset flag
   logic        start;
   logic        complete;
   logic        withdraw;
+  logic        clear_mark;
+  logic [1:0]  clear_hold;     // edges since a clear or this domain's reset
 
   // PIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,27 +53,49 @@ module smg_cfg_bridge (
     .q     (ack_sync)
   );
 
-  // The core drops its ready level at a core reset and raises it only after
-  // this side has answered with reset_seen, so a core reset of any length is
-  // seen here, however the clocks relate.
-  smg_sync u_ready_sync (
+  // CORE RESET MARK
+  // Set at once by a core reset of any length, and cleared here only with no
+  // request open. The core takes a request only after it has seen the mark
+  // clear, so a request level from before its reset is never taken as new.
+  always_ff @(posedge clk or negedge core_reset_pin_n) begin
+    if (!core_reset_pin_n) begin
+      reset_mark <= 1'b1;
+    end else if (clear_mark) begin
+      reset_mark <= 1'b0;
+    end
+  end
+
+  // The mark can change between edges, so this side reads it through a
+  // synchronizer as well.
+  smg_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_flag_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (core_ready),
-    .q     (core_active)
+    .d     (reset_mark),
+    .q     (core_in_reset)
   );
 
+  // The flag lags the mark by two edges, so a clear is taken only from a
+  // sample made after the last clear and after this domain's reset. A clear
+  // taken from an older sample could remove the mark of a newer core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_hold <= 2'b11;
+    end else begin
+      clear_hold <= {clear_hold[0], clear_mark};
+    end
+  end
+
   // HANDSHAKE
-  // A new request waits for the core to be ready and to have dropped the
-  // acknowledge of the last one. Both synchronizers are cleared by this
-  // domain's reset, and core_active reads high only once both have sampled
-  // the core again. A request that is open while the core is not ready is
-  // withdrawn without completing; the host still holds it, so it starts again
-  // with the same values once the core is ready. A completion is taken only
-  // from an acknowledge seen while the core is ready.
-  assign start = req_pin & ~req_level & ~cfg_ack & ~ack_sync & core_active;
-  assign complete = req_level & ack_sync & core_active;
-  assign withdraw = req_level & ~core_active;
+  // A new request waits for the core to drop the acknowledge of the last one,
+  // which after a reset of this domain may still be up. A request still open
+  // when the flag rises is withdrawn without completing; the host holds it, so
+  // it starts again with the same values once the mark has cleared.
+  assign start = req_pin & ~req_level & ~cfg_ack & ~ack_sync & ~core_in_reset;
+  assign complete = req_level & ack_sync & ~core_in_reset;
+  assign withdraw = req_level & core_in_reset;
+  assign clear_mark = core_in_reset & ~req_level & ~|clear_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,17 +104,6 @@ module smg_cfg_bridge (
       req_level <= 1'b1;
     end else if (complete | withdraw) begin
       req_level <= 1'b0;
-    end
-  end
-
-  // Tells the core that this side has seen it not ready, and so holds no
-  // request open. The core takes requests again only after it has seen this
-  // high together with req_level low.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b0;
-    end else begin
-      reset_seen <= ~core_active;
     end
   end
 

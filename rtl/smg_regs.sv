@@ -4,12 +4,11 @@ module smg_regs (
   input  logic         rst_n,
   input  logic         test_enable,
   input  logic         req_level,
-  input  logic         reset_seen,
+  input  logic         reset_mark,
   input  logic         we_hold,
   input  logic [5:0]   addr_hold,
   input  logic [31:0]  wdata_hold,
   output logic         ack_level,
-  output logic         core_ready,
   output logic [31:0]  rdata_hold,
   output logic         cfg_valid,
   output logic [511:0] cfg_codes,
@@ -28,7 +27,7 @@ module smg_regs (
   localparam logic [5:0] ADDR_STATUS = 6'h12;
 
   logic              req_sync;
-  logic              seen_sync;
+  logic              mark_sync;
   logic              access;
   logic              write;
   logic              read;
@@ -55,26 +54,17 @@ module smg_regs (
     .q     (req_sync)
   );
 
-  smg_sync u_seen_sync (
+  // Reads high from a core reset until the register port has cleared its
+  // mark. Both synchronizers sample at the same edges, so once this reads low
+  // req_sync holds a sample taken after the clear.
+  smg_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_mark_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reset_seen),
-    .q     (seen_sync)
+    .d     (reset_mark),
+    .q     (mark_sync)
   );
-
-  // Low from a core reset until the register port has answered it: the port
-  // raises reset_seen only once it holds no request open, so a request level
-  // that was high before the reset is never taken as a new request. Both
-  // synchronizers are cleared by the reset and sample at the same edges, so
-  // seen_sync reads high only when req_sync holds a sample from after the
-  // reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_ready <= 1'b0;
-    end else if (seen_sync && !req_sync) begin
-      core_ready <= 1'b1;
-    end
-  end
 
   // The acknowledge follows the synchronized request one cycle later, so the
   // access happens exactly once, in the cycle between the two.
@@ -82,11 +72,11 @@ module smg_regs (
     if (!rst_n) begin
       ack_level <= 1'b0;
     end else begin
-      ack_level <= req_sync & core_ready;
+      ack_level <= req_sync & ~mark_sync;
     end
   end
 
-  assign access = req_sync & ~ack_level & core_ready;
+  assign access = req_sync & ~ack_level & ~mark_sync;
   assign write = access & we_hold;
   assign read = access & ~we_hold;
 

@@ -31,13 +31,13 @@ lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.req_level", "u_regs.ack_level", "u_regs.core_ready", "u_cfg_bridge.reset_seen"]
-reason = "request and acknowledge levels of the register handshake, and the core's ready level with the register port's answer to it, each into a two-flop synchronizer of the other clock"
+from = ["u_cfg_bridge.req_level", "u_regs.ack_level", "u_cfg_bridge.reset_mark"]
+reason = "request and acknowledge levels of the register handshake and the register port's core reset mark, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.we_hold", "u_cfg_bridge.addr_hold", "u_cfg_bridge.wdata_hold"]
-reason = "held write enable, address and data, loaded only when a request starts, which waits until the core is ready and its acknowledge of the last request is seen low, and read in clk_core only once the synchronized request is seen; a register port reset held low for the interface specification's four clk_core periods leaves no older request in the core at the first start"
+reason = "held write enable, address and data, loaded only when a request starts, which waits until the core reset mark is seen clear and the acknowledge of the last request is seen low, and read in clk_core only once the synchronized request is seen; a register port reset held low for the interface specification's four clk_core periods leaves no older request in the core at the first start"
 
 [[crossing]]
 scheme = "qualified"
@@ -48,7 +48,7 @@ reason = "read data held by the core until the bridge has seen the synchronized 
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the reset synchronizers"
+reason = "asynchronous resets, released through the reset synchronizers; rst_core_n also sets the register port's core reset mark, which both clocks read through two-flop synchronizers"
 
 [[crossing]]
 scheme = "other"
