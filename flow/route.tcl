@@ -75,8 +75,19 @@ proc best_cell {inst cells score} {
 proc tap_miss {tap target} {
     expr {abs([pin_arrival $tap X] - [pin_arrival $tap A] - $target)}
 }
+proc load_slew {inst} {
+    set worst 0.0
+    foreach load [clock_loads $inst X] {
+        foreach iterm [$load getITerms] {
+            if {[$iterm getNet] ne [[$inst findITerm X] getNet]} continue
+            set worst [expr {max($worst, [pin_slew $load [[$iterm getMTerm] getName]])}]
+        }
+    }
+    return $worst
+}
 proc leaf_miss {leaf target slew_limit} {
-    if {[pin_slew $leaf X] > $slew_limit} { return 1.0 }
+    set slew [load_slew $leaf]
+    if {$slew > $slew_limit} { return [expr {1.0 + $slew}] }
     expr {abs([pin_arrival $leaf X] - [pin_arrival $leaf A] - $target)}
 }
 proc tree_spread {drivers loads} {
@@ -104,12 +115,15 @@ foreach driver [concat {*}[dict values $spoke_drivers]] {
 set tree_cells [concat [dict keys $spoke_taps] {*}[dict values $spoke_taps] $leaves]
 foreach inst $tree_cells { unset_dont_touch [$inst getName] }
 
-# Each leaf buffer takes the cell whose delay is nearest to the median clock gate delay, with its output slew no worse
-# than the worst 8x leaf buffer's. An 8x leaf buffer over one to four registers ran up to 0.18 ns ahead of the gates.
-# The clock gates' own worst slew is no limit: 2x leaf buffers within it broke 150 ps at the typical corner.
+# Each leaf buffer takes the cell whose delay is nearest to the median clock gate delay, with the slew at its registers
+# no worse than under the worst 8x leaf buffer, and within the flow's limit. An 8x leaf buffer over one to four
+# registers ran up to 0.18 ns ahead of the gates. The clock gates' own worst slew is no limit: 2x leaf buffers within
+# it broke 150 ps at the typical corner. Slew is read at the registers, since a 2x leaf buffer read 0.233 ns at its
+# output and its registers 0.279 ns when extracted. A leaf that no cell brings within the limit takes the cell with
+# the least slew.
 set gate_delays [lsort -real $gate_delays]
 set leaf_target [lindex $gate_delays [expr {[llength $gate_delays] / 2}]]
-set slew_limit [tcl::mathfunc::max {*}[lmap leaf $leaves { pin_slew $leaf X }]]
+set slew_limit [expr {min($leaf_slew_limit, [tcl::mathfunc::max {*}[lmap leaf $leaves { load_slew $leaf }]])}]
 set leaf_sizes {}
 foreach leaf $leaves {
     set cells $leaf_cells

@@ -119,7 +119,7 @@ set spare_window_rows 3
 set spare_search 300.0
 set spare_reach 400.0
 # The spread that the reach gives on this placement.
-set spare_cluster_count 36
+set spare_cluster_count 35
 
 # CLOCK TREE
 # The clk_core trunk runs from the pin along the south band and up the middle bank channel to four hub buffers, with a
@@ -162,6 +162,10 @@ set tap_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set leaf_delay_cells {sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
 set leaf_delay_loads 2
+# Sign-off holds every register clock pin to 150 ps of slew at tt_025C_1v80. On release 1.5's first routed base the
+# typical slew at the clock pins was 0.56 to 0.67 of the slow corner's, so the leaf buffers keep their registers within
+# 0.22 ns at the slow corner.
+set leaf_slew_limit 0.22
 # A tap over fewer leaf drivers, such as one SRAM's alone, ran 0.3 ns ahead: such groups join the nearest tap.
 set min_tap_loads 3
 # Sign-off holds the slew at every register clock pin to 150 ps at the typical corner. The 4x leaf buffer over 14
