@@ -61,10 +61,16 @@ from = ["u_regs.rdata_hold"]
 reason = "read data held by the core until the bridge has seen the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_cfg_bridge.reset_mark"]
+reason = "core reset mark in clk_cfg, set at once by rst_core_n so that a core reset of any length is seen; the register port clears it synchronously and only with no request open, and both clocks read it through two-flop synchronizers (u_cfg_bridge.u_flag_sync, u_regs.u_mark_sync); the bench's core_reset_cfg run covers it"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the reset synchronizers; rst_core_n also sets the register port's core reset mark, which both clocks read through two-flop synchronizers"
+reason = "asynchronous resets, released through the reset synchronizers"
 
 [[crossing]]
 scheme = "other"
