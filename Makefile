@@ -329,24 +329,15 @@ include eco/eco.mk
 include flow/eco_checks.mk
 
 # SIGN-OFF
-# Every result from a clean checkout, the project's own checks, then the whole sign-off run.
+# Every result from a clean checkout, the project's own checks, then the whole sign-off run of both revisions side by
+# side; each one's output is in its log.
 .PHONY: signoff
-# The four configurations run two at a time, the unchanged revisions first; each one's output is in its log.
-SIGNOFF_CONFIGS := smg smg_eco smg_fix smg_eco_fix
+SIGNOFF_CONFIGS := smg smg_eco
 
-signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift activity views eco-checks views-smg_eco \
-    fix-synth fix-bench fix-pictures fix-clock-report fix-checks views-smg_fix views-smg_eco_fix
+signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift activity views eco-checks views-smg_eco
 	@status=0; \
-	for pair in "smg smg_eco" "smg_fix smg_eco_fix"; do \
-	    pids=""; \
-	    for config in $$pair; do signoff run signoff/$$config.toml > $(BUILD)/signoff_$$config.log 2>&1 & pids="$$pids $$!"; done; \
-	    for pid in $$pids; do wait $$pid || status=1; done; \
-	done; \
+	pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml > $(BUILD)/signoff_$$config.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; done; \
 	exit $$status
-
-# METAL-ONLY CHANGE
-include eco/fix.mk
-
-# FASTER SPEED GRADE
-include flow/grade.mk
