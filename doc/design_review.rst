@@ -7,7 +7,9 @@ the requirements added the cases in the second table. Release 1.1 changed the
 clocking for power, and its plan had the same review (third table). A reading
 of release 1.0's repository added the fourth, the survivors of sign-off's
 mutant check in release 1.1's power logic the fifth, the plan's spare
-cells of release 1.3 the sixth, and release 1.4's metal-only change the last.
+cells of release 1.3 the sixth, release 1.4's metal-only change the seventh,
+the faster speed grade's plan the eighth, and release 1.5's register handshake
+the last.
 Each row gives the failing case, its severity, the fix that the plan or the specification took,
 and the test or run that covers it. Testbench runs are named by their +test
 argument.
@@ -917,3 +919,133 @@ the east one (456 against 474 um), so no macro or pin move is called for.
 The accumulator loop's own add (main_i back to main_i) is at -0.684 ns
 today, so it needs the carry networks as well as the registered selects;
 the plan says so.
+
+Register handshake review
+-------------------------
+
+The register handshake's behaviour across a core reset was changed for
+release 1.5 (plan, Clocks, resets and crossings). The first form of the
+change, in which the core raised a ready level once the register port had
+answered it, was reviewed by a reviewer who had no part in it. The reviewer
+worked the cases edge by edge at clock ratios from 5/40 to 100/10 MHz
+(clk_core/clk_cfg) and wrote a directed sweep of the bridge and the register
+block, with a model of the synchronizers' first flop that resolves to either
+value near an edge. The final form, with the core reset mark, was then
+reviewed the same way by a second reviewer, who extended the sweep with
+delays on the reset paths and second and third core resets at random gaps.
+Neither ran sign-off, static timing of a netlist or a gate-level simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 36 8 26 16
+
+   * - #
+     - case
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - a short core reset around a write (81.92/40 MHz, reset from 78.1 to
+       95.6 ns)
+     - The core carried out a write of CODE5, and the register port
+       completed it at the second clk_cfg edge after the fall with the
+       result from before the reset. The core, out of reset, took the
+       request level that was still high as a new request and wrote CODE5
+       again, so it read 0x0877666f instead of 0. With clk_cfg at 10 MHz it
+       happened for resets of up to about 13 clk_core periods, and a COMMIT
+       was repeated in the same way.
+     - critical
+     - The core reset mark: rst_core_n sets it at once, the register port
+       withdraws any open request while its copy shows it and clears it only
+       with no request open, and the core carries out no request until its
+       own copy reads clear.
+     - core_reset_cfg at both periods, both simulators (run 026); the
+       directed sweep
+   * - 2
+     - a second core reset soon after the first, or a core reset soon after a
+       register port reset (first form)
+     - The register port's answer stayed high after the core was ready
+       again. A second reset in that window let the core take the stale
+       answer as fresh and carry one request out twice: 275 of 1,650 trials
+       at 81.92/40 MHz and 6,803 of 26,400 at 100/10 MHz.
+     - major
+     - The final form replaces the answer with the mark, which only the
+       register port clears, and only from a sample of its copy taken after
+       its last clear and its own reset.
+     - directed sweep, 0 errors (run 026); without the sample rule the sweep
+       fails with 324 errors
+   * - 3
+     - completion at the third clk_cfg edge after the fall
+     - The reset's assertion takes up to 10 ns to reach the register port,
+       so a completion on the acknowledge from before the reset can
+       register at the third edge, not only the first two. No request was
+       carried out twice in 400 such trials.
+     - major
+     - The interface specification names the third edge and its cause.
+       The locked bench's own window, which starts at the third edge,
+       holds in its zero-delay simulation.
+     - directed sweep with delays on the reset paths
+   * - 4
+     - back-to-back requests with a slow clk_core
+     - The latency sentence did not cover a request raised as soon as
+       cfg_ack falls, which also waits for the core to drop its last
+       acknowledge (1,100 ns measured at 5/40 MHz against 700 ns stated).
+       The figures also leave out the crossings' own delays.
+     - major
+     - The interface specification adds the wait, up to 3 clk_core plus 3
+       clk_cfg cycles after the last cfg_ack, and says the figures exclude
+       the crossing delays.
+     - directed latency measurement
+   * - 5
+     - when the mark clears (final form)
+     - The register port tries a clear at every third edge while the flag
+       shows the mark, also while rst_core_n is still low, so the clear
+       takes effect one to three edges after the rise, not at the first.
+     - major
+     - The interface specification gives the one to three edges, and the
+       power-up sequence (a request at the eighth clk_cfg edge after
+       rst_cfg_n rises at the earliest, the sixth in test mode).
+     - directed sweep, 600 trials each
+   * - 6
+     - register port reset with clk_core slow or stopped
+     - A request that the core has already sampled can be carried out after
+       the next one has started, and the next one can complete on its
+       acknowledge. With clk_core stopped through the reset, a request level
+       that the core caught for one cycle is carried out twice once clk_core
+       runs again (20 of 20 trials; the core logic is release 1.4's).
+     - minor
+     - rst_cfg_n is held low while clk_core gives four rising edges
+       (interface specification, Resets; integration notes). A request that
+       the host still holds when the reset ends is taken as a new one.
+     - directed sweep with legal resets, 0 errors at seven ratios
+   * - 7
+     - rst_core_n into clk_cfg
+     - rst_core_n now sets a clk_cfg register that is not a synchronizer
+       chain, which sign-off's reset scheme does not accept, and the set's
+       arc to the mark's output is not timed.
+     - minor
+     - The mark is listed among the crossings in the plan and in the
+       sign-off configurations (scheme other, so it is printed as not
+       verified), and the constraints say the reset pins' bound reaches the
+       set pin only.
+     - sign-off's crossings check; core_reset_cfg; directed sweep
+   * - 8
+     - test-mode edge counts and wording
+     - The first start after a register port reset is at the third clk_cfg
+       edge in test mode, not the fifth, and the core-side edge counts in the
+       text could be one edge late.
+     - minor
+     - The interface specification gives the test-mode figure and no longer
+       counts the core's edges.
+     - directed sweep
+
+Cases worked with no fault beyond the rows above: a core reset before the
+core has seen the request (withdrawn and carried out once after the clear);
+starts in the two edges after a fall (withdrawn before the core could act);
+a set released at an edge at which the mark is being cleared (either value
+is safe, about 20,000 such events); both resets at power-up in either order;
+single core resets of 10 to 110 ns at every offset in a write; and random
+requests with legal resets of either domain at nine ratios in both modes.
+The directed sweep is not part of the repository, and the sweeps model
+metastability only as a random choice at the first flop.

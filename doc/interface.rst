@@ -229,9 +229,12 @@ est_ready is low:
 - from the 32nd tap of a set until the build of that set has finished, which is
   while the previous set is still in its Gram phase or both output buffers are
   full (see below),
-- and in single cycles near the end of a set, where the block takes its last
+- in single cycles near the end of a set, where the block takes its last
   taps one at a time so that no tap of the next set is taken before the slot is
-  free.
+  free,
+- and for two cycles after a 32nd tap without est_last.
+
+It is high otherwise.
 
 Register port
 -------------
@@ -246,8 +249,14 @@ The register port is a four-phase request/acknowledge handshake on clk_cfg.
 3. The host lowers cfg_req. The block lowers cfg_ack in answer.
 4. The host may raise cfg_req again once cfg_ack is low.
 
-A request takes about two clk_cfg and three clk_core cycles each way. Requests
-are carried out one at a time, in order.
+cfg_ack rises 3 to 4 clk_cfg cycles plus 2 to 3 clk_core cycles after the
+clk_cfg edge that samples cfg_req high, and falls one clk_cfg cycle after the
+edge that samples it low. A request raised as soon as cfg_ack falls also
+waits for the core to drop its acknowledge of the last one, which takes up to
+3 clk_core plus 3 clk_cfg cycles after the last cfg_ack rose. Both figures
+exclude the delays of the request and acknowledge crossings, which are
+bounded to 10 ns. Requests are
+carried out one at a time, in order.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -260,12 +269,12 @@ are carried out one at a time, in order.
    * - 0x00 to 0x0F
      - CODE0 to CODE15
      - read/write
-     - 0
+     - 0 at a core reset
      - pending code k, chip m in bits 2m+1:2m
    * - 0x10
      - CONFIG
      - read/write
-     - 0
+     - 0 at a core reset
      - code_count in bits 4:0, resp_shift in bits 10:8, out_shift in bits 19:16, other bits read 0
    * - 0x11
      - COMMIT
@@ -275,7 +284,7 @@ are carried out one at a time, in order.
    * - 0x12
      - STATUS
      - read
-     - 0
+     - 0 at a core reset
      - see below
    * - 0x13 to 0x3F
      -
@@ -303,13 +312,15 @@ are carried out one at a time, in order.
      - equal to rd_set_ready
    * - 4
      - unheld_access
-     - a read or release has been sampled with no set held since the last core reset (release 1.4 changed revisions only, see below)
+     - a read or release has been sampled with no set held since the last core reset
    * - 15:8
      - sets_done
      - sets written to an output buffer since the last core reset, modulo 256
    * - 23:16
      - sets_discarded
      - sets discarded on the estimate stream since the last core reset, modulo 256
+
+Bits not listed read 0.
 
 Commit rules:
 
@@ -331,12 +342,8 @@ sampled high while no set is held, that is by the reads that return 0 for
 that reason and by the releases that are ignored. A read or release that acts
 on a set never sets it, including one sampled at the edge at which
 rd_set_ready rises again. The flag stays set until the next core reset and is
-0 from a core reset. A clk_cfg reset alone leaves it as it is.
-
-The field is present in the metal-only changed revisions of release 1.4,
-smg_fix (of the base) and smg_eco_fix (of the I/O revision). In the
-unchanged revisions smg and smg_eco, bit 4 reads 0. Every other register,
-field and timing is the same in all four.
+0 from a core reset. A clk_cfg reset alone leaves it as it is. Both
+revisions, the base and the I/O revision, have the field.
 
 Read port
 ---------
@@ -411,7 +418,25 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer in its own clock. In test mode the synchronizers are
-bypassed and the reset follows the pin.
+bypassed and the reset follows the pin. Each reset pin is held low for at
+least 10 ns. rst_cfg_n is also held low for at least four clk_core periods
+while clk_core runs, so that clk_core gives at least four rising edges while
+rst_cfg_n is low.
+
+A domain leaves reset at the second edge of its clock after its reset pin
+rises. The third edge is the first that acts on its inputs, or the first edge
+in test mode.
+
+Either clock may stop while the other runs. A register request completes once
+both run.
+
+The register handshake has, besides the request and acknowledge levels, the
+register port's core reset mark. rst_core_n sets the mark at once, however
+short the reset, and the register port clears it only with no request open.
+Both clocks read the mark through a two-flop synchronizer, and the register
+port's copy is the core-in-reset flag. The core carries out no request until
+its own copy shows the mark clear. In test mode the core-in-reset flag keeps
+its synchronizer.
 
 Reset of clk_core alone (rst_core_n low, clk_cfg running):
 
@@ -421,17 +446,22 @@ Reset of clk_core alone (rst_core_n low, clk_cfg running):
   slot, the response banks' contents, the output buffers and the held set are
   all cleared or forgotten. Any set in progress and the set being read are
   lost, and the downstream sees rd_set_ready fall without a release.
-- The register port sees the core reset through a two-flop synchronizer on
-  clk_cfg (the core-in-reset flag). A completion can still register at the
-  first two clk_cfg edges after rst_core_n falls. From the third edge after
-  the fall up to and including the second edge after rst_core_n rises, no
-  request completes and cfg_ack does not rise.
-- A register request that is open when the core is reset completes after the
-  reset ends, and is carried out then. A request that the core had carried out
-  just before the reset either completes within those first two clk_cfg edges,
-  with the result of the access made before the reset, or is carried out once
-  more after the reset. A completion that the register port had already
-  registered finishes normally.
+- A completion can still register at the first two clk_cfg edges after
+  rst_core_n falls, or at the third when the mark's set reaches the register
+  port after, or less than a setup time before, the first clk_cfg edge after
+  the fall (the set is bounded to 10 ns inside). From the edge after that, the register port withdraws any open request without
+  completing it, and completes nothing until the flag shows the mark clear.
+- While the flag shows the mark and no request is open, the register port
+  tries to clear the mark at every third clk_cfg edge, the first of them at
+  least three edges after the end of its own reset. The first try after
+  rst_core_n has risen takes effect, one to three edges after the rise. A
+  request starts at the third clk_cfg edge after the clear at the earliest.
+- A register request that is open when the core is reset is carried out after
+  the clear, and completes then. A request that the core had carried out just
+  before the reset either completes within those first edges, with the result
+  of the access made before the reset, and is not carried out again, or is
+  carried out once more after the clear and completes then. A completion that
+  the register port had already registered finishes normally.
 - After the reset, est_ready stays low until a valid commit (see Estimate
   stream). rd_en and rd_release in the first cycle after the reset are ignored
   because no set is held.
@@ -443,8 +473,18 @@ Reset of clk_cfg alone (rst_cfg_n low, clk_core running):
 - A write that the core had already started is carried out completely, and one
   that it had not seen is not carried out at all. A write is never carried out
   in part, or to another address.
+- Every register and the committed configuration keep their values.
 - The core drops its side of any open handshake, and keeps building, computing
   and serving sets without change.
-- After the reset, a new request is taken once the core has dropped its side of
-  the old one. A request raised in the first cycle after the reset waits for
-  that and then completes normally.
+- After the reset, a new request is taken once the register port's
+  synchronizers have sampled the core again, from the fifth clk_cfg edge after
+  rst_cfg_n rises (the third in test mode). With the reset held for the four
+  clk_core periods above, the core has dropped its side of the old request by
+  then. A request raised in the first cycle after the reset waits for that and
+  then completes normally. A request that the host still holds when the reset
+  ends is taken as a new request.
+
+At power-up, with both resets released, the core reset mark is set when the
+register port leaves reset. The port clears it at its fifth clk_cfg edge
+after rst_cfg_n rises, when rst_core_n has risen by then, and a request
+starts at the eighth edge at the earliest (the sixth in test mode).

@@ -276,30 +276,34 @@ Only these signals cross between the clocks:
 - the core's acknowledge level, into a two-flop synchronizer in clk_cfg,
 - the core's read-data hold register (no reset), sampled by the bridge on the
   registered completion,
-- the core's ready level, into a two-flop synchronizer in clk_cfg whose output
-  is the core-in-reset flag, and the bridge's answer to it (reset_seen), into
-  a two-flop synchronizer in clk_core.
+- the bridge's core reset mark, a clk_cfg flop that rst_core_n sets
+  asynchronously, into a two-flop synchronizer in clk_core and one in clk_cfg,
+  whose output is the core-in-reset flag.
 
-A core reset clears the core's ready level. The bridge then withdraws any
-open request without completing it and raises reset_seen, and holds its
-request level low while the flag shows the core not ready. The core raises
-its ready level again only when it samples reset_seen high with the request
-level low, and until then neither acknowledges nor carries out a request. So
-the core never takes a request level from before its reset as a new request,
-and the bridge completes nothing from the third clk_cfg edge after the fall
-until the core is ready again. A request that the core carried out before the reset
-completes at the first two clk_cfg edges after the fall, from the flag's
-synchronizer delay, or is withdrawn and carried out once more. This holds for
-any reset length and clock ratio, since the ready level stays low until the
-bridge has answered.
+rst_core_n sets the mark at once, however short the reset, and it stays set
+until the bridge clears it. While the flag shows the mark, the bridge
+withdraws any open request without completing it, starts none and completes
+none. It clears the mark only with no request open and only from a sample of
+the mark taken after its last clear and after its own reset, so that an older
+sample never removes the mark of a newer core reset. The core carries out no
+request until its copy of the mark reads clear. Its copies of the mark and of
+the request level sample at the same edges, so the first request level it
+sees after the clear is a sample taken after it, and every request open at
+that time was started after the clear. A request that the core carried out
+just before the reset therefore either completes at the first clk_cfg edges
+after the fall, before the flag has risen, or is withdrawn and carried out
+once more after the clear. This holds for any reset length and clock ratio.
 
-The bridge's own reset clears its synchronizers, and the flag then reads the
-core not ready until both have sampled the core again, so a new request does
-not start on the cleared acknowledge copy. A request that the core has
-already sampled before the bridge's reset can still be in its synchronizer,
-and with a slow clk_core it can be carried out after the bridge has started
-the next one. The interface specification therefore holds rst_cfg_n low for
-four clk_core periods, which lets the core drop the old request first.
+The bridge's own reset sets its copy of the mark, so no request starts and no
+clear is taken until the copy has sampled the mark again. A request that the
+core has already sampled before the bridge's reset can still be in its
+synchronizer. With a slow clk_core it can be carried out after the bridge has
+started the next one, and the next one can complete on its acknowledge
+without being carried out. The interface specification therefore holds
+rst_cfg_n low while clk_core gives four rising edges, which lets the core drop
+the old request first. With clk_core stopped through the reset, a request
+level that the core's synchronizer caught for one cycle can be carried out
+twice once clk_core runs again, so the limit counts edges, not time.
 
 Clock gates (smg_clock_gate, a latch-based kit gate with a test enable tied to
 scan_en) gate the wide registers that load rarely: the tap store (one gate a
@@ -750,11 +754,10 @@ into a window of 60 sites by 3 rows, widest cells first, with a free site
 beside every cell so that no spare breaks npc.2 with its neighbour.
 
 Count. There are 35 clusters: 20 in the units' regions and 15 spread over the
-rest. That is 595 instances (560 spares and 35 tie cells) and 5,781 um2, or
-1.66% of the 35,796 instances and 1.28% of the cell area at placement, and
-1.54% of the instances and 1.17% of the cell area as routed in release 1.3
-(run 020). Utilization at
-placement is 44.98% without them and 45.10% with them, so the outline stands.
+rest, as many as the 400 um reach takes on release 1.5's placement. That is
+595 instances (560 spares and 35 tie cells) and 5,781 um2, or 1.64% of the
+instances and 1.28% of the cell area at placement (run 028). Utilization at
+placement is 44.99% without them and 45.11% with them, so the outline stands.
 
 Where they go. Each unit keeps its registers' instance names, so its region
 is read from them. A unit's cluster goes to the free window nearest the median
@@ -917,6 +920,10 @@ skew lie within 5 ps of the base's.
 
 Metal-only change
 -----------------
+
+Release 1.5 has the flag below in its RTL and lays both revisions out anew,
+so this section describes release 1.4's change, which runs at that release's
+commit.
 
 Release 1.4 adds one status flag to both revisions of release 1.3 without
 touching their base layers. STATUS bit 4, unheld_access, records a read or a
@@ -1335,10 +1342,10 @@ estimates, since the views are typical only.
 Release 1.4's change
 ~~~~~~~~~~~~~~~~~~~~
 
-All layers of the new base are new, so it takes STATUS bit 4 (unheld_access)
-into the RTL, model and testbench from eco/fix's patches, and the metal-only
-change's script is not run on it. The 35 spare clusters stay as planned
-(Spare cells), with all 560 spare cells free again.
+Release 1.5's base already has STATUS bit 4 (unheld_access) in its RTL, model
+and testbench, so the metal-only change's script is not run on the faster
+grade's base either. Its spare clusters are placed as planned (Spare cells),
+with every spare cell free.
 
 Hold
 ~~~~
