@@ -13,9 +13,8 @@ port's 50 pins to the north edge, for a top floorplan that places the
 factorization engine north of the block, and takes larger budgets there. It
 is the base's routed layout with those pins moved and their nets routed again
 (section I/O revision). Everything below applies to both unless that section
-says otherwise. Release 1.1 signed the base off in run 014 and the revision in
-run 015 (the run records). Release 1.0's layouts were those of runs 008 and
-009, with the same pins, outline and grid.
+says otherwise. Release 1.5 signed both off in run 028 (the run records),
+with the pins, outline and grid of every release since 1.0.
 
 Hand-off views
 --------------
@@ -172,13 +171,13 @@ edge. Sign-off takes each strap end as a source.
 The specification allows a static drop of 3% a rail (54 mV). At release 1.0's
 112 mW (62 mA), with each SRAM counted at 6 mW, the middle of a strap drops
 about 6 mV under an even load and 18 mV if the bank row's current all met
-mid-die (the plan, section Power grid). Sign-off's static analysis in run 014
-gave 0.39% (7.11 mV) at 98.9 mW, with ideal sources at the strap ends. The drop
+mid-die (the plan, section Power grid). Sign-off's static analysis in run 028
+gave 0.39% (7.10 mV) at 98.3 mW, with ideal sources at the strap ends. The drop
 of the top's grid up to the strap ends comes on top of that.
 
-The block draws 98.89 mW on the testbench's sustained workload at the typical
+The block draws 98.25 mW on the testbench's sustained workload at the typical
 corner (five sets of K = 16 back to back), of which 48 mW is the 6 mW assumed
-for each SRAM macro (run 014). Every SRAM clock and most lane registers are
+for each SRAM macro (run 028). Every SRAM clock and most lane registers are
 gated, so between sets and in idle phases the block draws less.
 
 Signals are routed on met1 to met4 only, the clock trees on met3 and met4.
@@ -197,34 +196,35 @@ clk_cfg  25 ns (40 MHz)        40 ns
 Both clocks carry 0.37 ns of setup and 0.05 ns of hold uncertainty in the
 block's constraints. clk_core and clk_cfg are asynchronous. The only paths
 between them are the register port's handshake, which the block synchronizes
-with two flops on each side and bounds at 10 ns. The top needs no phase or
-frequency relation between the two clocks.
+with two flops on each side and bounds at 10 ns. The two clocks need no phase
+or frequency relation. The register-port reset has the hold time that the
+interface specification gives.
 
 Insertion and skew from the project's clock report (``make clock-report``) on
-the routed layout of run 014, at ss_100C_1v60 with the block's derates and
+release 1.5's routed base (run 028), at ss_100C_1v60 with the block's derates and
 the kit's maximum RC rules, SRAM clock pins included. The revision's tree is
-the base's, and its clock report gives the same figures.
+the base's, and its clock report gives the same figures within 1 ps.
 
 ======== ===== =================== ================== =========
 clock    sinks mean insertion (ns) max insertion (ns) skew (ns)
 ======== ===== =================== ================== =========
-clk_core 8,661 3.140               3.404              0.556
-clk_cfg  119   0.927               0.933              0.017
+clk_core 8,664 3.118               3.407              0.567
+clk_cfg  122   0.919               0.924              0.011
 ======== ===== =================== ================== =========
 
 The limits are 3.5 ns of insertion and 0.6 ns of skew. The timing models give
 the tree's latency at the clock pins, derated and without a driver. At
-ss_100C_1v60 with the sharpest input edge that is 2.35 ns (early) to 3.18 ns
-(late) for clk_core and 0.58 to 0.66 ns for clk_cfg.
+ss_100C_1v60 with the sharpest rising input edge that is 2.48 ns (early) to
+3.24 ns (late) for clk_core and 0.58 to 0.65 ns for clk_cfg.
 
 Each reset is active low, asserted asynchronously and released through a
-two-flop synchronizer in its own clock. rst_core_n also feeds the
-core-in-reset flag, a two-flop synchronizer on clk_cfg. For the top this
-means:
+two-flop synchronizer in its own clock. Each pin is held low for at least
+10 ns, and rst_cfg_n also for at least four clk_core periods while clk_core
+runs (the interface specification, section Resets). For the top this means:
 
 - In functional operation the resets need no timing against either clock at
   the pins. Inside, assertion reaches the registers within 10 ns of the pin.
-- The models show rst_core_n with setup checks against both clocks and
+- The models show rst_core_n with a setup check against clk_core and
   rst_cfg_n against clk_cfg. The top should time them as asynchronous inputs
   (section Exceptions the models do not carry).
 - A core reset alone drops rd_set_ready without a release, and the downstream
@@ -277,14 +277,14 @@ What integration must apply with the models:
   clock-to-output and clock tree tables by the ratio of derated to underated
   arrival, measured at each arc (1.05 and 0.95 on every table). The top
   therefore sets the block's cell derate to 1.0.
-- The model check compares every port arc of each model (660 at each corner)
+- The model check compares every port arc of each model (659 at each corner)
   with the block's own timing of that port at that corner: the final layout,
   its extracted parasitics, the functional SDC without driving cells, zero
   port delays and no clock uncertainty. Inputs are read at the first slew
   point, outputs at the first slew and the pin's capacitance plus the SDC's
-  20 fF. Every arc lies within the 15 ps tolerance. The largest differences
-  are 4.7 ps (early rd_set_codes at ss_100C_1v60) and 2.0 ps (early rd_data at
-  ff_n40C_1v95).
+  20 fF. Every arc lies within the 15 ps tolerance. On release 1.5's base
+  (run 028) the largest differences are 8.6 ps (late scan_out at
+  ss_100C_1v60) and 2.1 ps (early rd_data at ff_n40C_1v95).
 - The SRAMs have a typical view only, which serves both corners and is derated
   by 10% in the constraints. Paths through them are estimates at either
   corner.
@@ -297,7 +297,7 @@ The block bounds paths from three pins with exceptions that the models cannot
 hold, since the model writer leaves out -to and -through exceptions and also
 the max delay given with -from alone. The models show these pins with plain
 setup checks (and, for scan_en, hold checks) against the clock instead. The
-figures below come from the model check on the base's routed layout. It times
+figures below come from the model check on release 1.5's routed base (run 028). It times
 the functional mode with the corner's parasitics and the block's derates,
 with zero input delay and clock latency ignored. Each figure is the worst path
 from the pin to its endpoints, including the endpoint's setup or recovery
@@ -306,9 +306,9 @@ time.
 ============ ========================== ============ ============ ============ ============
 pin          block's bound              inside, ss   outside, ss  inside, ff   outside, ff
 ============ ========================== ============ ============ ============ ============
-rst_core_n   10 ns to every endpoint    1.201 ns     8.799 ns     0.448 ns     9.552 ns
-rst_cfg_n    10 ns to every endpoint    1.321 ns     8.679 ns     0.480 ns     9.520 ns
-scan_en      10 ns to clk_cfg registers 1.603 ns     8.397 ns     0.582 ns     9.418 ns
+rst_core_n   10 ns to every endpoint    1.362 ns     8.638 ns     0.493 ns     9.507 ns
+rst_cfg_n    10 ns to every endpoint    1.102 ns     8.898 ns     0.417 ns     9.583 ns
+scan_en      10 ns to clk_cfg registers 2.019 ns     7.981 ns     0.775 ns     9.225 ns
 ============ ========================== ============ ============ ============ ============
 
 The top must apply the following:
@@ -317,9 +317,10 @@ The top must apply the following:
   setup arcs on rst_core_n and rst_cfg_n, because the block releases the
   resets through its own synchronizers, and brings an asserted reset to the
   pin within the outside figure of the slow corner, with clock latency
-  ignored. The models have no hold arcs on the resets.
+  ignored. rst_core_n also sets the register port's core reset mark in
+  clk_cfg at once. The models have no hold arcs on the resets.
 - The top replaces the models' setup and hold arcs from scan_en to clk_cfg by
-  a maximum delay of 8.397 ns to the pin, with clock latency ignored, and no
+  a maximum delay of 7.981 ns to the pin, with clock latency ignored, and no
   hold check. Its arcs against clk_core stand as given.
 - The clock crossings inside the block are seen only in flat timing with
   smg_func.sdc.
@@ -327,7 +328,7 @@ The top must apply the following:
 Test
 ----
 
-Every flip-flop is a scan flip-flop, 8,764 in eight chains. Chain 7 holds the
+Every flip-flop is a scan flip-flop, 8,770 in eight chains. Chain 7 holds the
 clk_cfg registers and chains 0 to 6 the clk_core registers. No chain mixes the
 two domains. The chains are stitched by location after global placement.
 scan_en selects the scan inputs and opens the clock gates through their test
@@ -337,20 +338,20 @@ their pins. In functional operation
 both are held low, and scan_out shows the last flop of each chain.
 
 The flop counts below are from the flow's stitching report (the place stage's
-reports/scan_chains.txt under the build folder) of run 014. Positions are x of
+reports/scan_chains.txt under the build folder) of run 028. Positions are x of
 the pin centres on the south edge.
 
 ===== ======== ============== =============== =====
 chain clock    scan_in x (um) scan_out x (um) flops
 ===== ======== ============== =============== =====
-0     clk_core 410.09         414.23          1,235
+0     clk_core 410.09         414.23          1,236
 1     clk_core 760.15         764.29          1,235
-2     clk_core 1,110.21       1,114.35        1,235
+2     clk_core 1,110.21       1,114.35        1,236
 3     clk_core 1,460.27       1,463.95        1,235
-4     clk_core 1,810.33       1,814.01        1,235
+4     clk_core 1,810.33       1,814.01        1,236
 5     clk_core 2,159.93       2,164.07        1,235
 6     clk_core 2,509.99       2,514.13        1,235
-7     clk_cfg  89.93          94.07           119
+7     clk_cfg  89.93          94.07           122
 ===== ======== ============== =============== =====
 
 test_mode is at x 49.91 um and scan_en at 54.05 um.
@@ -359,10 +360,11 @@ I/O revision
 ------------
 
 The revision is ``eco/smg_eco.tcl`` run on the base's final database (``make
-eco``). It moves the read port's 50 pins to the north edge and routes only
-their nets again. The clock tree, the macros, the power grid, every other pin
-and the logic are the base's. On the signed-off base it needed no repair: no
-cell was added, resized or moved, and 51 nets were routed again.
+eco``). It moves the read port's 50 pins to the north edge and routes their
+nets again. The clock tree, the macros, the power grid, every other pin and
+the logic are the base's. On release 1.5's base its repair on global routes
+added 15 buffers and resized 9 cells in place, with no cell moved, and 102
+nets were routed again (sign-off's count, run 028).
 
 The read port's pins lie on met2 at the north edge, 4.14 um apart, in the
 order in which they ran southward on the east edge, now westward from the
@@ -385,9 +387,9 @@ The east edge then has no pins. For the top's routing this means:
   address, as the interface specification states.
 - The revision's budgets (section Port timing) leave the top 6.1 ns for the
   read address and the estimate stream and 6.7 ns for read data. Inside, at
-  ss_100C_1v60 with sign-off's parasitics of run 009, the read port's outputs
-  keep 2.93 ns of slack against them (rd_set_codes[3]), its inputs 3.53 ns
-  (rd_addr[4]) and the estimate inputs 3.30 ns (est_data[0]).
+  ss_100C_1v60 with sign-off's parasitics of run 028, the read port's outputs
+  keep 2.46 ns of slack against them (rd_set_ready), its inputs 3.42 ns
+  (rd_addr[8]) and the estimate inputs 3.35 ns (est_last).
 
 Replay package
 ~~~~~~~~~~~~~~
@@ -470,54 +472,21 @@ constraints, so a package taken from the script's own ``source`` lines would
 lack it. The check runs the replay at the thread count of the build. Whether
 another count gives the same DEF has not been checked.
 
-Metal-only change (release 1.4)
--------------------------------
+Release 1.5
+-----------
 
-Release 1.4 adds one revision of each: smg_fix, made from the base, and
-smg_eco_fix, made from the I/O revision. Each keeps its 1.3 base layers (every
-cell, its master, place and orientation, taps, fill and decap), its pins and
-met5, and gains STATUS bit 4, unheld_access (interface specification, section
-Register port). The flag is built from 14 spare cells and new wires, and 32
-nets were routed again. smg and smg_eco stay as release 1.3 shipped them, and
-their bit 4 reads 0.
+Release 1.5 is a new layout of both revisions, from RTL that has STATUS bit 4
+(unheld_access) and the register handshake's core reset mark (interface
+specification, sections Register port and Resets). The outline, the macros,
+the pins and the pin order are release 1.4's, so smg_pins.csv is unchanged and
+the LEF differs only in its obstructions and the pins' antenna values. The
+top's floorplan and routing to the block stand. Every other view is new, and
+the top's timing with the block must be run again. The register-port reset
+now has a hold time (section Clocks and resets).
 
-A top that already holds a 1.3 revision takes the matching changed one. Only
-the metal masks met1 to met4 and their vias differ. The cell name, the outline,
-the LEF and the pin order (smg.lef, smg_pins.csv) equal 1.3's byte for byte, so
-the top's floorplan and routing to the block stand.
-
-====================== ========================================================
-view                   against the matching 1.3 revision
-====================== ========================================================
-smg.lef, smg_pins.csv  unchanged
-smg.gds                met1 to met4 and their vias differ on the changed nets
-smg.v                  the 14 used spares connected, 14 new nets
-SPEF, Liberty          rebuilt from the changed layout, and checked against its
-                       own timing as 1.3's were; the values differ from 1.3's
-SDC (both modes)       rebuilt; a port budget's reference register can differ,
-                       since it is chosen by clock arrival
-spare_cells.csv        1.3's list with a column used (yes or no)
-smg_replay.tar         the change's replay package
-====================== ========================================================
-
-The used spares keep their names, so spare_cells.csv still lists them, marked
-used. The flag is the register spare_readeast_sdfrtp_1_0, clocked by
-clock_leaf_196 and reset by the core reset, and it sits in scan chain 6, which
-now holds 1,236 flip-flops. The other scan chains keep their lengths.
-
-The change replays on each 1.3 database as the I/O revision does (section
-Replay package). Each changed revision's views carry smg_replay.tar with
-eco/smg_fix.tcl, the functional constraints that the revision is timed with
-(constraints/smg_func.sdc for smg_fix, build/eco/constraints/smg_func.sdc with
-its patch for smg_eco_fix), constraints/smg_common.sdc, flow/settings.tcl,
-flow/corners.tcl, flow/constraints.tcl, flow/extraction.tcl and
-tools/pnr_setup.tcl. The script reads TOP, BASE_DB (the revision's 1.3 final
-database: build/flow/final/smg.odb or build/eco/final/smg.odb), FIX_SDC_FUNC,
-SRAM_LIBS, PNR_SETUP, STAGE_DIR, LIB_SLOW, LIB_FAST, RC_RULES_MAX and
-PLATFORM_DIR, as in that section. ``make views-smg_fix`` and
-``make views-smg_eco_fix`` replay each package alone in a temporary folder and
-compare the DEF with the changed revision's by ``cmp``, and the same replay
-without constraints/smg_common.sdc must fail.
+Release 1.4's metal-only changed revisions, smg_fix and smg_eco_fix, are
+superseded. Their script, patches and sign-off configurations stay in the
+repository and run at that release's commit.
 
 Open items
 ----------

@@ -248,6 +248,36 @@ Runs
      - 0
      - 493,661
 
+   * - 026
+     - 27efec1, 0d305cc
+     - the testbench on the RTL with the register handshake mend; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 027
+     - 27efec1 to f231398, in edit
+     - first layouts of release 1.5; the floorplan check, shift-mode removal,
+       clock-pin slew and the I/O revision's frozen placement failed in turn
+     - +0.227
+     - 0
+     - -0.038 (shift removal), then +0.109
+     - 3 (3 gcell edges)
+     - not run
+     - 491,605
+   * - 028
+     - 5bb62d1
+     - release 1.5: both revisions' full sign-off with --record (crossings
+       failed on the mark's reset entry, then passed alone), the release
+       bars and make signoff from a clean clone
+     - +0.299
+     - 0
+     - +0.125
+     - 3 (3 gcell edges)
+     - 0
+     - 491,605
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on, except run 025's, which are read at the faster grade's period
@@ -261,5 +291,6 @@ base), 015 (its I/O revision), 016 (release 1.1), 017 (release 1.2, the
 clock activity test), 018 (the activity test against changes of our own),
 019 (spare cells and the clock tree sizing), 020 (release 1.3), 021 (the
 metal-only change's trials), 022 (release 1.4), 023 (tracks along the
-changed nets), 024 (the testbench at both clock ratios) and 025 (release 1.4
-at the faster grade).
+changed nets), 024 (the testbench at both clock ratios), 025 (release 1.4
+at the faster grade), 026 (the register handshake across a short core
+reset), 027 (the first layouts of release 1.5) and 028 (release 1.5).
