@@ -45,8 +45,8 @@ set_false_path -hold -from [get_pins {*.we_hold*/CLK *.addr_hold*/CLK *.wdata_ho
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.ack_level*/CLK] -to [get_pins *.u_ack_sync.sync_meta*/D]
 set_false_path -hold -from [get_pins *.ack_level*/CLK] -to [get_pins *.u_ack_sync.sync_meta*/D]
 
-# The register port's core reset mark into the two-flop synchronizer in clk_core. rst_core_n sets the mark at once,
-# a path that the reset pins' own bound covers.
+# The register port's core reset mark into the two-flop synchronizer in clk_core. rst_core_n sets the mark at once; the
+# functional reset pins' bound reaches the mark's set pin, and the set-to-output arc is not timed.
 set_max_delay 10.0 -ignore_clock_latency -from [get_pins *.reset_mark*/CLK] -to [get_pins *.u_mark_sync.sync_meta*/D]
 set_false_path -hold -from [get_pins *.reset_mark*/CLK] -to [get_pins *.u_mark_sync.sync_meta*/D]
 
