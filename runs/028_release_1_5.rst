@@ -98,3 +98,51 @@ on the final RTL (run 026).
 
 Release
 -------
+
+The release commit is e973d60. It differs from the build above only in a
+comment of the constraints and in documents, and a clean clone of it,
+built with an empty build folder and HOME unset, gave both final DEFs with
+the same sha256 (79e6d4e9... for the base, 8d13a2c6... for the I/O
+revision).
+
+``signoff run --release`` at e973d60, on that build, each with its own
+--out:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   PASS  drc          3 of 3 items passed, 3496 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS smg: 31 passed; not applicable: frozen, levels, faults
+   PASS  frozen       8 of 8 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS smg_eco: 32 passed; not applicable: levels, faults
+
+``make signoff`` from the clean clone of e973d60 (every result built there,
+the project's checks, then both full sign-off runs) was run with HOME unset.
+Every project check passed, and every sign-off check but one:
+
+.. code-block:: text
+
+   ERROR lvs          5 of 6 items passed, 1307 s
+           error run: magic exited with -11: Switching to BOX tool.; see .../signoff/smg/lvs/extract.log
+   SIGNOFF FAIL smg (not signed off): 30 passed; failed: lvs; not applicable: frozen, levels, faults
+   SIGNOFF FAIL smg_eco (not signed off): 31 passed; failed: lvs; not applicable: levels, faults
+
+The layout extractor that the LVS check runs crashed right after reading its
+startup file, in both runs, with HOME unset; the earlier runs with HOME set
+had passed LVS on the same layouts. The LVS check alone (``--only lvs``, its
+own --out) was run again in the same clone and build with HOME set to an
+empty folder:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 879 s      (smg)
+   PASS  lvs          11 of 11 items passed             (smg_eco)
+
+So ``make signoff`` from a clean clone did not itself end in SIGNOFF PASS. Its
+runs passed every other check, and LVS passed separately. The whole target
+was not run again with HOME set, for want of time. CI sets HOME to a new
+folder when it is unset, and .ci/run passed 13 of 13 steps on a clean clone
+of e973d60 with HOME unset (48 minutes).
+

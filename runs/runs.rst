@@ -268,7 +268,7 @@ Runs
      - not run
      - 491,605
    * - 028
-     - 5bb62d1
+     - e973d60
      - release 1.5: both revisions' full sign-off with --record (crossings
        failed on the mark's reset entry, then passed alone), the release
        bars and make signoff from a clean clone
