@@ -330,13 +330,17 @@ include flow/eco_checks.mk
 
 # SIGN-OFF
 # Every result from a clean checkout, the project's own checks, then the whole sign-off run of both revisions side by
-# side; each one's output is in its log.
+# side; each one's output is in its log. The LVS check's layout extractor crashed at startup in runs with HOME unset,
+# so with HOME unset or not writable the runs get an empty one in the build folder.
 .PHONY: signoff
 SIGNOFF_CONFIGS := smg smg_eco
 
 signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift activity views eco-checks views-smg_eco
 	@status=0; \
 	pids=""; \
+	if [ -z "$${HOME:-}" ] || [ ! -w "$${HOME}" ]; then \
+	    HOME=$(abspath $(BUILD))/home; rm -rf $$HOME && mkdir -p $$HOME; export HOME; echo "signoff: HOME set to $$HOME"; \
+	fi; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml > $(BUILD)/signoff_$$config.log 2>&1 & pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; done; \
