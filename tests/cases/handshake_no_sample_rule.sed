@@ -1,0 +1,1 @@
+s/^\( *assign clear_mark = core_in_reset & ~req_level\) & ~|clear_hold;/\1;/
