@@ -1,7 +1,8 @@
 # SIMULATION
 # bench runs every bench run in Poppy, bench-verilator the same in Verilator, bench-fast the same in Verilator at the
-# faster grade's clk_core period, bench-lanes the workload at LANES = 6 and 7, xcheck the four-state reset check, and
-# scan-shift the shift through every scan chain of the routed netlist.
+# faster grade's clk_core period, bench-lanes the workload at LANES = 6 and 7, xcheck the four-state reset check,
+# scan-shift the shift through every scan chain of the routed netlist, and bench-handshake the register handshake
+# across resets.
 
 SIM_BUILD ?= build/tb
 SIM_JOBS ?= 3
@@ -238,3 +239,99 @@ activity:
 	    grep -E '^activity: ' $(SIM_ACTIVITY_DIR)/$$view/workload.log || status=1; \
 	done; \
 	exit $$status
+
+# REGISTER HANDSHAKE
+# The register port bridge, the registers and the reset synchronizers of the RTL list against core and register port
+# resets, with a synchronizer whose first flop resolves either way near an edge. bench-handshake runs the list in Poppy
+# and then a bridge that clears the mark from any sample of its flag, which must fail the second core reset case with
+# its double execution. bench-handshake-verilator runs the same list in Verilator.
+SIM_HANDSHAKE_TB := tests/smg_handshake_tb.sv
+SIM_HANDSHAKE_SYNC := tests/smg_sync_meta.sv
+SIM_HANDSHAKE_BAD := tests/cases/handshake_no_sample_rule.sed
+SIM_HANDSHAKE_DIR = $(SIM_BUILD)/handshake
+SIM_HANDSHAKE_RUNS = $(SIM_HANDSHAKE_DIR)/runs.txt
+SIM_HANDSHAKE_RTL = $(filter %/smg_clock_gate.sv %/smg_reset_sync.sv %/smg_cfg_bridge.sv %/smg_regs.sv,$(SIM_RTL_FILES))
+SIM_HANDSHAKE_CASES ?= issue double cfg_core clear_release overlap stress
+# clk_core/clk_cfg periods in ns
+SIM_HANDSHAKE_CLOCKS ?= 12.207/25 10.172/25 10/100 200/25 20/100 40/50
+SIM_HANDSHAKE_MODES ?= functional test
+# Delays from rst_core_n to the mark and to the core's reset synchronizer in ns, one set a run in turn.
+SIM_HANDSHAKE_DELAYS ?= 0/0 3/8 8/0
+SIM_HANDSHAKE_ARGS ?= +meta_window=0.5 +mark_window=0.5
+# Test-mode runs keep the crossings between the blocks at zero delay. There the core leaves reset with its pin, and a
+# core reset shorter than the mark's path to the core's synchronizer lets the core carry a request out twice, which the
+# listed miss below shows.
+SIM_HANDSHAKE_CROSSING ?= +cross_delay=10
+# Listed miss: in test mode, 8 ns from the pin to the mark and 10 ns from the mark to the core's synchronizer, 18 ns
+# against a 10 ns core reset. The constraints do not bound the mark's set-to-output arc. The run must fail.
+SIM_HANDSHAKE_MISS_ARGS := +test=issue +tc=12.207 +tf=25 +seed=7026 +trials=400 +mark_delay=8 +core_delay=0 +test_mode \
+    +cross_delay=10 $(SIM_HANDSHAKE_ARGS)
+SIM_HANDSHAKE_SECONDS ?= 120
+SIM_HANDSHAKE_SIM = $(POPPY_SIM) $(SIM_KIT_MODELS) $(SIM_HANDSHAKE_SYNC) $(SIM_HANDSHAKE_TB) --top smg_handshake_tb
+SIM_HANDSHAKE_VERILATOR = $(SIM_HANDSHAKE_DIR)/verilator/smg_handshake_tb
+
+.PHONY: bench-handshake bench-handshake-verilator
+
+# handshake_list: one line a run, its name and its plusargs, for every case at every clock pair in each mode, with the
+# delay sets in turn and the run's number as its seed.
+define handshake_list
+test $(words $(SIM_HANDSHAKE_RTL)) -eq 4 || { echo "bench-handshake: $(SIM_RTL_LIST) lacks a file of the handshake"; exit 1; }; \
+mkdir -p $(SIM_HANDSHAKE_DIR); \
+index=0; \
+for case in $(SIM_HANDSHAKE_CASES); do for clocks in $(SIM_HANDSHAKE_CLOCKS); do for mode in $(SIM_HANDSHAKE_MODES); do \
+    index=$$((index + 1)); \
+    delays=$$(echo $(SIM_HANDSHAKE_DELAYS) | awk -v i=$$index '{ print $$(i % NF + 1) }'); \
+    echo "$$case-$${clocks%/*}-$${clocks#*/}-$$mode-$${delays%/*}-$${delays#*/} +test=$$case +tc=$${clocks%/*}" \
+        "+tf=$${clocks#*/} +seed=$$index +mark_delay=$${delays%/*} +core_delay=$${delays#*/}" \
+        "$$([ $$mode = test ] && echo +test_mode || echo $(SIM_HANDSHAKE_CROSSING)) $(SIM_HANDSHAKE_ARGS)"; \
+done; done; done > $(SIM_HANDSHAKE_RUNS)
+endef
+
+# handshake_runs FOLDER COMMAND: COMMAND runs once a line of the run list with the line's plusargs appended, SIM_JOBS
+# runs at a time, each leaving its log and a line with its exit status and seconds. The logs are then judged in the
+# list's order.
+define handshake_runs
+mkdir -p $(1); \
+start=$$(date +%s.%N); \
+xargs -P $(SIM_JOBS) -L 1 sh -c 'name=$$1; shift; begin=$$(date +%s.%N); \
+    timeout $(SIM_HANDSHAKE_SECONDS) $(2) "$$@" < /dev/null > $(1)/$$name.log 2>&1; \
+    echo "$$? $$(echo "$$(date +%s.%N) - $$begin" | bc)" > $(1)/$$name.status' handshake < $(SIM_HANDSHAKE_RUNS); \
+passed=0; failed=0; \
+while read -r name args; do \
+    log=$(1)/$$name.log; \
+    read -r status seconds < $(1)/$$name.status || { status=1; seconds=0; }; \
+    $(call sim_judge,$$log,$$status,HANDSHAKE PASS); \
+    printf '%s %-40s %6.1f s  %s\n' "$$verdict" "$$name" "$$seconds" "$$(sed -n -e 's/^COUNTS //p' $$log)"; \
+done < $(SIM_HANDSHAKE_RUNS); \
+printf 'all runs %.1f s at %s jobs\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)" "$(SIM_JOBS)"; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+# POPPY
+# The bad case runs even when a run failed, and the target fails at its end.
+bench-handshake: CASES_DIR = $(SIM_HANDSHAKE_DIR)/cases
+bench-handshake:
+	@rm -rf $(SIM_HANDSHAKE_DIR)/poppy $(CASES_DIR)
+	@$(handshake_list)
+	@$(call handshake_runs,$(SIM_HANDSHAKE_DIR)/poppy,$(SIM_HANDSHAKE_SIM) $(SIM_HANDSHAKE_RTL)); \
+	echo $$? > $(SIM_HANDSHAKE_DIR)/poppy/status
+	@mkdir -p $(CASES_DIR)
+	@sed -f $(SIM_HANDSHAKE_BAD) $(filter %/smg_cfg_bridge.sv,$(SIM_HANDSHAKE_RTL)) > $(CASES_DIR)/smg_cfg_bridge_no_sample_rule.sv
+	$(call expect_failure,handshake_no_sample_rule,$(SIM_HANDSHAKE_SIM) $(filter-out %/smg_cfg_bridge.sv,$(SIM_HANDSHAKE_RTL)) \
+	    $(CASES_DIR)/smg_cfg_bridge_no_sample_rule.sv +test=double +tc=12.207 +tf=25 +seed=1 $(SIM_HANDSHAKE_ARGS),carried out twice in core reset epoch)
+	@echo "handshake_no_sample_rule: fails, as it must"
+	$(call expect_failure,handshake_test_mode_mark_path,$(SIM_HANDSHAKE_SIM) $(SIM_HANDSHAKE_RTL) $(SIM_HANDSHAKE_MISS_ARGS),carried out twice in core reset epoch)
+	@echo "handshake_test_mode_mark_path: fails, a listed miss"
+	@test "$$(cat $(SIM_HANDSHAKE_DIR)/poppy/status)" = 0
+
+# VERILATOR
+$(SIM_HANDSHAKE_VERILATOR): $(SIM_HANDSHAKE_RTL) $(SIM_HANDSHAKE_SYNC) $(SIM_HANDSHAKE_TB) $(SIM_RTL_LIST)
+	@mkdir -p $(@D)
+	$(VERILATOR_BUILD) -Mdir $(@D) --top-module smg_handshake_tb -o smg_handshake_tb $(SIM_KIT_MODELS) $(SIM_HANDSHAKE_SYNC) \
+	    $(SIM_HANDSHAKE_TB) $(SIM_HANDSHAKE_RTL) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-handshake-verilator: $(SIM_HANDSHAKE_VERILATOR)
+	@rm -rf $(SIM_HANDSHAKE_DIR)/verilator/logs
+	@$(handshake_list)
+	@$(call handshake_runs,$(SIM_HANDSHAKE_DIR)/verilator/logs,$(SIM_HANDSHAKE_VERILATOR) $(VERILATOR_RUN_ARGS))
