@@ -335,7 +335,8 @@ include flow/eco_checks.mk
 .PHONY: signoff
 SIGNOFF_CONFIGS := smg smg_eco
 
-signoff: all check-floorplan bad-inputs equiv bench-lanes xcheck scan-shift activity views eco-checks views-smg_eco
+signoff: all check-floorplan bad-inputs equiv bench-lanes bench-handshake xcheck scan-shift activity views eco-checks \
+    views-smg_eco
 	@status=0; \
 	pids=""; \
 	if [ -z "$${HOME:-}" ] || [ ! -w "$${HOME}" ]; then \

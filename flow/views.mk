@@ -20,6 +20,11 @@ run_view = VIEW_DB=$(2) VIEWS_DIR=$(1) VIEW_REVISION=$(3) $(4) $(call run_pnr,fl
 run_model_check = MODEL_LIB=$(1) MODEL_CORNER=$(2) MODEL_SPEF=$(3)/$(TOP)_$(2).spef VIEW_DB=$(4) MODEL_SDC=$(5) \
     $(call run_pnr,scripts/check_model.tcl,$(6))
 
+# run_mark_path CORNER FOLDER DATABASE SDC LOG
+MARK_PATH_SCRIPTS := scripts/check_mark_path.tcl flow/constraints.tcl flow/settings.tcl $(SRAM_LIBS)
+run_mark_path = MARK_CORNER=$(1) MARK_SPEF=$(2)/$(TOP)_$(1).spef MARK_DB=$(3) MARK_SDC=$(4) \
+    $(call run_pnr,scripts/check_mark_path.tcl,$(5))
+
 # hand_off_views REV,FINAL_ODB,FINAL_GDS,FUNC_SDC,SHIFT_SDC
 # Views of one revision of the block in build/views/REV/, and the targets views-REV, model-check-REV and
 # views-commit-REV. Names in VIEW_EXTRA_REV, which must be set before the call, are further files of that folder,
@@ -28,9 +33,9 @@ define hand_off_views
 VIEWS_$(1) := $(BUILD)/views/$(1)
 VIEW_FILES_$(1) := $$(addprefix $(BUILD)/views/$(1)/,$(VIEW_NAMES) $$(VIEW_EXTRA_$(1)))
 
-.PHONY: views-$(1) model-check-$(1) views-commit-$(1) $(BUILD)/views/$(1)/MANIFEST
+.PHONY: views-$(1) model-check-$(1) mark-path-$(1) views-commit-$(1) $(BUILD)/views/$(1)/MANIFEST
 
-views-$(1): $$(VIEW_FILES_$(1)) $(BUILD)/views/$(1)/MANIFEST model-check-$(1)
+views-$(1): $$(VIEW_FILES_$(1)) $(BUILD)/views/$(1)/MANIFEST model-check-$(1) mark-path-$(1)
 	$$(call check_views,$(BUILD)/views/$(1))
 	@rm -rf $(BUILD)/views/$(1)/bad_case && mkdir -p $(BUILD)/views/$(1)/bad_case
 	@for name in $(VIEW_NAMES); do ln -s $$(abspath $(BUILD)/views/$(1))/$$$$name $(BUILD)/views/$(1)/bad_case/; done
@@ -84,6 +89,18 @@ model-check-$(1): $(addprefix $(BUILD)/views/$(1)/,$(VIEW_TIMING_NAMES)) $(2) $(
 	$$(call expect_failure,model_drop_hold_$(1),$$(call run_model_check,$(CASES_DIR)/model_drop_hold_$(1)/model.lib,ss_100C_1v60,$(BUILD)/views/$(1),$(2),$(4),$(CASES_DIR)/model_drop_hold_$(1)/check.log),FAIL .*est_valid.* the model has no)
 	@awk -f tests/cases/model_slow_outputs.awk $(BUILD)/views/$(1)/$(TOP)_ff_n40C_1v95.lib > $(CASES_DIR)/model_slow_outputs_$(1)/model.lib
 	$$(call expect_failure,model_slow_outputs_$(1),$$(call run_model_check,$(CASES_DIR)/model_slow_outputs_$(1)/model.lib,ff_n40C_1v95,$(BUILD)/views/$(1),$(2),$(4),$(CASES_DIR)/model_slow_outputs_$(1)/check.log),FAIL .* late .* rd_data)
+
+# MARK PATH
+# rst_core_n through the core reset mark's set pin to the core's synchronizer of the mark, within the reset pins'
+# bound at each corner, on the views' parasitics. A bound below the slow corner's arrival must fail.
+mark-path-$(1): $(addprefix $(BUILD)/views/$(1)/,$(VIEW_TIMING_NAMES)) $(2) $(4) $(MARK_PATH_SCRIPTS)
+	@for corner in $(VIEW_CORNERS); do \
+	    $$(call run_mark_path,$$$$corner,$(BUILD)/views/$(1),$(2),$(4),$(BUILD)/views/$(1)/logs/mark_path_$$$$corner.log); \
+	    status=$$$$?; grep '^mark_path:' $(BUILD)/views/$(1)/logs/mark_path_$$$$corner.log; \
+	    test $$$$status = 0 || { grep -E '^(Error|\[ERROR)' $(BUILD)/views/$(1)/logs/mark_path_$$$$corner.log; exit 1; }; \
+	done
+	@rm -rf $(CASES_DIR)/mark_path_tight_$(1)
+	$$(call expect_failure,mark_path_tight_$(1),$$(call run_mark_path,ss_100C_1v60,$(BUILD)/views/$(1),$(2),tests/cases/mark_path_tight.sdc,$(CASES_DIR)/mark_path_tight_$(1)/check.log),mark_path: FAIL ss_100C_1v60)
 
 # COMMITTED VIEWS
 views-commit-$(1): $(addprefix $(BUILD)/views/$(1)/,$(VIEW_COMMITTED_NAMES))
