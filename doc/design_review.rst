@@ -934,6 +934,9 @@ value near an edge. The final form, with the core reset mark, was then
 reviewed the same way by a second reviewer, who extended the sweep with
 delays on the reset paths and second and third core resets at random gaps.
 Neither ran sign-off, static timing of a netlist or a gate-level simulation.
+The sweep was then rewritten as the handshake bench (``make
+bench-handshake``, run 029), which runs in make signoff and CI. The rows
+below name it where it covers a case.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +964,8 @@ Neither ran sign-off, static timing of a netlist or a gate-level simulation.
        with no request open, and the core carries out no request until its
        own copy reads clear.
      - core_reset_cfg at both periods, both simulators (run 026); the
-       directed sweep
+       handshake bench's issue case, which the RTL before the mark fails at
+       four of six clock pairs (run 029)
    * - 2
      - a second core reset soon after the first, or a core reset soon after a
        register port reset (first form)
@@ -973,8 +977,9 @@ Neither ran sign-off, static timing of a netlist or a gate-level simulation.
      - The final form replaces the answer with the mark, which only the
        register port clears, and only from a sample of its copy taken after
        its last clear and its own reset.
-     - directed sweep, 0 errors (run 026); without the sample rule the sweep
-       fails with 324 errors
+     - directed sweep, 0 errors (run 026); the handshake bench's double and
+       cfg_core cases, whose bad case (the clear without the sample rule)
+       fails with a double execution (run 029)
    * - 3
      - completion at the third clk_cfg edge after the fall
      - The reset's assertion takes up to 10 ns to reach the register port,
@@ -985,7 +990,8 @@ Neither ran sign-off, static timing of a netlist or a gate-level simulation.
      - The interface specification names the third edge and its cause.
        The locked bench's own window, which starts at the third edge,
        holds in its zero-delay simulation.
-     - directed sweep with delays on the reset paths
+     - directed sweep with delays on the reset paths; the handshake bench,
+       which fails on an early completion after the third edge
    * - 4
      - back-to-back requests with a slow clk_core
      - The latency sentence did not cover a request raised as soon as
@@ -1006,7 +1012,8 @@ Neither ran sign-off, static timing of a netlist or a gate-level simulation.
      - The interface specification gives the one to three edges, and the
        power-up sequence (a request at the eighth clk_cfg edge after
        rst_cfg_n rises at the earliest, the sixth in test mode).
-     - directed sweep, 600 trials each
+     - directed sweep, 600 trials each; the handshake bench's
+       clear_release case
    * - 6
      - register port reset with clk_core slow or stopped
      - A request that the core has already sampled can be carried out after
@@ -1028,8 +1035,10 @@ Neither ran sign-off, static timing of a netlist or a gate-level simulation.
      - The mark is listed among the crossings in the plan and in the
        sign-off configurations (scheme other, so it is printed as not
        verified), and the constraints say the reset pins' bound reaches the
-       set pin only.
-     - sign-off's crossings check; core_reset_cfg; directed sweep
+       set pin only. The mark path check times the whole path on each
+       layout with set arcs turned on (row 9).
+     - sign-off's crossings check; core_reset_cfg; handshake bench; mark
+       path check
    * - 8
      - test-mode edge counts and wording
      - The first start after a register port reset is at the third clk_cfg
@@ -1039,6 +1048,21 @@ Neither ran sign-off, static timing of a netlist or a gate-level simulation.
      - The interface specification gives the test-mode figure and no longer
        counts the core's edges.
      - directed sweep
+   * - 9
+     - test-mode core reset and the mark's path (final form, run 029)
+     - In test mode the core leaves reset with its pin. If the mark's set
+       reaches the core's synchronizer later than the core's first clk_core
+       edge after the release, the core reads the mark clear for a cycle and
+       carries a request out twice in one epoch. The handshake bench shows
+       it with 8 ns from the pin to the mark and 10 ns from the mark to the
+       core against a 10 ns reset (33 of 400 trials).
+     - minor
+     - Not changed in the RTL or the constraints. The mark path check
+       requires the path within the reset pins' 10 ns bound on each layout:
+       2.640 ns at ss on both revisions of release 1.5. The flow is not
+       held to it.
+     - mark path check, whose 2 ns bad case fails; the handshake bench's
+       listed miss
 
 Cases worked with no fault beyond the rows above: a core reset before the
 core has seen the request (withdrawn and carried out once after the clear);
@@ -1047,5 +1071,7 @@ a set released at an edge at which the mark is being cleared (either value
 is safe, about 20,000 such events); both resets at power-up in either order;
 single core resets of 10 to 110 ns at every offset in a write; and random
 requests with legal resets of either domain at nine ratios in both modes.
-The directed sweep is not part of the repository, and the sweeps model
-metastability only as a random choice at the first flop.
+The handshake bench, like the sweeps before it, models metastability only as
+a random choice at the first flop and a random settling of the mark. It
+leaves out the reset synchronizers' metastability, a stopped clock, rst_cfg_n
+below four clk_core edges, gate delays, and crossing delays in test mode.

@@ -13,8 +13,8 @@ port's 50 pins to the north edge, for a top floorplan that places the
 factorization engine north of the block, and takes larger budgets there. It
 is the base's routed layout with those pins moved and their nets routed again
 (section I/O revision). Everything below applies to both unless that section
-says otherwise. Release 1.5 signed both off in run 028 (the run records),
-with the pins, outline and grid of every release since 1.0.
+says otherwise. Release 1.5 signed both off in runs 028 and 029 (the run
+records), with the pins, outline and grid of every release since 1.0.
 
 Hand-off views
 --------------

@@ -278,6 +278,17 @@ Runs
      - 3 (3 gcell edges)
      - 0
      - 491,605
+   * - 029
+     - b4039cc, ceffdbb
+     - release 1.5's bars again on run 028's layouts: --release at b4039cc,
+       make signoff from a clean clone; the handshake bench and the mark path
+       check
+     - +0.299
+     - 0
+     - +0.125
+     - 3 (3 gcell edges)
+     - 0
+     - 491,605
 Overflow is the global router's final count; detailed routing left no
 violation in any run. WNS and hold are sign-off's worst over modes and corners
 from run 003 on, except run 025's, which are read at the faster grade's period
@@ -293,4 +304,5 @@ clock activity test), 018 (the activity test against changes of our own),
 metal-only change's trials), 022 (release 1.4), 023 (tracks along the
 changed nets), 024 (the testbench at both clock ratios), 025 (release 1.4
 at the faster grade), 026 (the register handshake across a short core
-reset), 027 (the first layouts of release 1.5) and 028 (release 1.5).
+reset), 027 (the first layouts of release 1.5), 028 (release 1.5) and 029
+(release 1.5's bars, the handshake bench and the mark path).
