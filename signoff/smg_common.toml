@@ -1,5 +1,5 @@
 # Sign-off items that both revisions share: the base (signoff/smg.toml) and the I/O revision
-# (signoff/smg_eco.toml) include this file. The revisions differ only in port budgets, layout and views.
+# (signoff/smg_eco.toml) include this file. Each revision's own file holds its limits, layout, modes, goals and views.
 
 # MACROS
 
